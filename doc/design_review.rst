@@ -1,0 +1,149 @@
+Polar-Cascade-RF design review
+==============================
+
+The design plan was read against the requirements, and concrete cases were
+worked through it step by step: area and pin counts against the floorplan,
+timing budgets across the block's boundaries and corners, the clock, reset and
+power plans, and the design's own hazards. Every fault that could be shown with
+a failing case is listed below with its fix and the test or run that covers it.
+Tests are runs of the top-level testbench, named by their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covering test or run
+   * - R1
+     - With the lane remap in front of the collectors, every slice row needed
+       all 2,048 read bits (4 banks by 8 slices by 64 bits). A 20 um band has
+       about 1,285 vertical tracks on M3, M5 and M7, and a tap from wires over
+       the macros has to turn east on M6, which offers about 525 tracks per row
+       with 300 already used. The read data could not reach the selects.
+     - high
+     - Collectors hold their operands in physical slice order and load from
+       their own row's four read data registers through a 4:1 bank select. The
+       bundle is rotated to lane order once, into the output register at edge
+       6. The latency is 6 cycles of the 7 allowed, and a collector's life is
+       unchanged.
+     - top global route run (congestion and overflow), ``+test=latency``,
+       ``+test=random`` (seeds 1 and 2)
+   * - R2
+     - A lane-pair partition of 40 by 33.6 um had to hold 1,152 to 1,536
+       operand flops with 8-way selects. That filled 76 to 81% of its area at
+       N = 6 and more than all of it at N = 8, while the macro channels were
+       about 20% used.
+     - high
+     - The partition is one physical slice, holding its four macros, their
+       periphery and every collector's 64-bit share, and it is sized from its
+       own cell area.
+     - slice placement run (utilization from the floorplan check)
+   * - R3
+     - The bands summed to 148 um, and to about 180 um once the remap band and
+       the partitions were sized for their contents, against a 2:1 core about
+       139 um wide at 56%. The outline would have ended near 33% utilization.
+     - high
+     - The fixes of R1 and R2 remove the remap band. The bands are fitted to
+       the 2:1 outline before RTL freeze. If the macro rows force a larger
+       core, the utilization stands as a listed miss with its figure and cause.
+     - top floorplan run (utilization and outline from the floorplan check)
+   * - R4
+     - Write registers placed beside the macros reach the write pins in about
+       35 ps at the fast corner, against the macros' 50 ps hold requirement
+       plus 8 ps of uncertainty, on 136 write pins per macro. Repair would
+       need about 13,000 hold buffers in the macro channels.
+     - medium
+     - The macros' own input registers are the write stage. They are driven
+       from the result register through the inverse remap, so the path is long
+       by construction.
+     - top clock tree run and top detailed route run (fast-corner hold at the
+       macro write pins, hold buffer count)
+   * - R5
+     - With a synchronous reset taken from a two-flop synchroniser,
+       ``req_ready`` and ``bnd_valid`` stayed high for up to three edges after
+       ``rst_n`` fell. Requests were accepted and bundles left while the logic
+       behind the ports was in reset, and result beats in the two edges after
+       release were dropped without a stated rule.
+     - high
+     - The synchronised reset gates ``req_ready``, ``bnd_valid``, ``cfg_ack``
+       and the incoming ``res_valid`` directly, so each port closes at the edge
+       at which its logic enters reset. The interface specification, section
+       Resets, gives that edge and the first edge after release at which each
+       port accepts.
+     - ``+test=resets`` (traffic during reset, an access in the first cycle
+       after each reset ends)
+   * - R6
+     - ``rst_n`` falling just after the core raised its acknowledge for a
+       control read left the acknowledge high for less than one ``cfg_clk``
+       period. The control side could capture cleared read data, or miss the
+       acknowledge and repeat the access after reset, which also repeats a
+       write that the reset should have undone.
+     - high
+     - ``rst_n`` does not clear the core side of the control handshake. Its
+       acknowledge falls only when the synchronised request is low, and a new
+       access starts only after the core reset has ended.
+     - ``+test=resets`` (core reset asserted in each cycle of a control read
+       and of a control write)
+   * - R7
+     - With ``bnd_ready`` low the output register's clock gate was closed, so
+       the synchronous reset never reached ``bnd_valid``. If ``bnd_ready``
+       rose during reset, a bundle of a flushed collector left the block.
+     - medium
+     - A clock gate is opened by the reset wherever its flops have a reset
+       value.
+     - ``+test=resets`` (reset with ``bnd_ready`` held low), four-state reset
+       simulation starting with ``bnd_ready`` low
+   * - R8
+     - A request accepted while every collector was busy took its warp's
+       offset at allocation. An offset write landing in between returned the
+       data rotated by the new offset, although a request must use the offset
+       in force at acceptance.
+     - medium
+     - The queue entry stores the offset at edge 0.
+     - ``+test=hazards`` (offset write while a request waits in the queue under
+       back-pressure)
+   * - R9
+     - With offsets spread over 0 to 7, two diverged half-warps could pack with
+       a probability of only 1/14 to 1/8, so the sustained workload hardly
+       exercised the second grant.
+     - medium
+     - In the sustained workload warp ``w`` has offset 4 × (``w`` mod 2),
+       and the run reports the share of packed grants.
+     - ``+test=workload`` (packed share)
+   * - Note
+     - At N = 2 the sustained rate of 0.4 allows a mean collector life of at
+       most 5.0 cycles. Bank conflicts of random sources give an estimated 4.7
+       to 4.9 cycles, or about 0.41 bundles per cycle.
+     - note
+     - None needed, because the estimate meets the requirement. The margin is
+       thin, so no stage may be added inside a collector's life.
+     - ``+test=workload`` and ``+test=converged`` at the ``NUM_COLLECTORS``
+       set after the first synthesis
+   * - R10
+     - No routing layer joins the west and east bands across the stacked
+       slices. The slices route on M1 to M6, M8 and M9 carry power, and M7 runs
+       vertically. Yet ``bnd_ready`` must reach the west band, the bundle's
+       valid, tag, mask and offset must reach the east band, and ``clk`` must
+       reach about 1,560 flops in the east band.
+     - high
+     - A routing channel between physical slices 3 and 4, at mid height where
+       the arbiter and the clock entry sit, carries these signals on the
+       horizontal layers (design plan, section Floorplan).
+     - top global route run (overflow in the channel), top clock tree run
+       (latency and skew to the east band)
+   * - R11
+     - A reset synchroniser output that is asserted asynchronously feeds
+       synchronous logic whose state survives the reset. A control read
+       answered at the edge where the reset arrives could return a mix of two
+       words, and a result beat could be written by only some of the macros.
+     - high
+     - Both resets are synchronised for assertion as well as release, by two
+       flops without asynchronous clear. Every synchronous reset, port gate and
+       control-access start is driven from the synchroniser output, as the
+       interface specification, section Resets, states.
+     - ``+test=resets`` (each reset alone and both together at the minimum
+       length, in mid-traffic and in each cycle of a control access),
+       ``+test=csr``, four-state reset simulation

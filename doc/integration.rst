@@ -1,0 +1,250 @@
+Polar-Cascade-RF integration notes
+==================================
+
+Polar-Cascade-RF is the register file and operand collector block of one half
+of a shader core, placed twice in each core. It takes operand requests from
+dispatch and result beats from the ALU tail and load/store on its west edge,
+and delivers three-operand bundles to the ALU lanes on its east edge. It is
+delivered as a hard block, twice as tall as it is wide, to sit beside the ALU
+lane stack. The behaviour at the ports is given in the interface
+specification, and the floorplan and its derivations in the design plan.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Functional mode
+     - Shift mode
+     - Pin
+     - Serves
+   * - ``clk``
+     - 952 ps (1.05 GHz)
+     - 10 ns
+     - middle of the west edge
+     - the whole block except the ``cfg_clk`` side of the control port
+   * - ``cfg_clk``
+     - 4 ns (250 MHz)
+     - 10 ns
+     - north edge
+     - the ``cfg_clk`` side of the control port
+
+The two clocks are asynchronous, and the block crosses between them itself.
+The block balances ``clk`` internally from its pin to every flop and macro,
+and its timing model gives the insertion delay to the port registers, which
+the chip's clock tree must allow for.
+
+Resets
+------
+
+Both resets are active low, may be asserted and released at any time, and are
+synchronised inside the block for assertion as well as release. A reset is
+active from just after the second edge of its own clock that samples it low
+until just after the second edge that samples it high again. No flop in the
+block has an asynchronous reset, so a reset has no effect while its clock is
+stopped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clock
+     - Minimum length
+     - Returns to reset
+     - Kept
+   * - ``rst_n``
+     - ``clk``
+     - 3 ``clk`` edges
+     - request queue, collectors, bundle output, ``CTRL``, ``OFFSET`` and the
+       counters
+     - register file contents, control port
+   * - ``cfg_rst_n``
+     - ``cfg_clk``
+     - 3 ``cfg_clk`` edges
+     - ``cfg_clk`` side of the control port
+     - control registers, core, register file
+
+The edges at which each port closes and reopens are given in the interface
+specification, section Resets. The surrounding logic must observe the
+following:
+
+* Both clocks run during every reset.
+* Result beats have no ready. With ``A`` the first ``clk`` edge that samples
+  ``rst_n`` low and ``E`` the first that samples it high again, beats sampled
+  from edge ``A+2`` to edge ``E+1`` are ignored, so a beat that must be written
+  is sent outside that window.
+* A control access abandoned by ``cfg_rst_n`` may or may not have performed its
+  write, and the job manager repeats it if needed.
+* A control access issued during a core reset waits and is performed after the
+  core reset ends, on the reset values.
+* ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` stay stable while ``cfg_req`` is
+  high, and a new access starts only after ``cfg_ack`` is low.
+* ``scan_en`` is held low in functional operation.
+
+At power-up the supplies come up first, then both clocks run, and both resets
+are held low for at least their minimum lengths counted in edges of the running
+clocks. They may be released in either order. The core side of the control
+handshake has no reset of its own and comes to rest during the control reset,
+which the minimum ``cfg_rst_n`` covers (interface specification, section Resets,
+Minimum lengths).
+
+Port timing
+-----------
+
+The budgets are the external share of the clock period, measured from the clock
+edge at the block's pin. The block's constraints apply them at the slow corner
+(SS, 0.63 V, 100 C) with 5% OCV, and for hold also at the fast corner, with a
+setup uncertainty of 30 ps and a hold uncertainty of 8 ps. For hold the minimum
+input and output delays are 0, so an input must not change before the clock
+edge at the block's pin, and the receiver of an output must not need it held
+after that edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Signals
+     - Clock
+     - Input delay
+     - Output delay
+   * - Dispatch request
+     - ``req_valid``, ``req_warp``, ``req_src0`` to ``req_src2``, ``req_mask``,
+       ``req_tag`` in, ``req_ready`` out
+     - ``clk``
+     - 380 ps
+     - 380 ps
+   * - Result bus
+     - ``res_valid``, ``res_data``, ``res_mask``, ``res_warp``, ``res_reg``
+     - ``clk``
+     - 475 ps
+     -
+   * - Bundle
+     - ``bnd_ready`` in, ``bnd_valid``, ``bnd_src0`` to ``bnd_src2``,
+       ``bnd_tag``, ``bnd_mask`` out
+     - ``clk``
+     - 335 ps
+     - 335 ps
+   * - Control port
+     - ``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata`` in, ``cfg_ack``,
+       ``cfg_rdata`` out
+     - ``cfg_clk``
+     - 2 ns
+     - 2 ns
+   * - Scan, shift mode
+     - ``scan_en``, ``scan_in`` in, ``scan_out`` out
+     - ``clk`` or ``cfg_clk`` by chain
+     - 4 ns
+     - 4 ns
+
+The specification gives the dispatch and bundle budgets in one direction, and
+the block applies each to the ready signal of its interface as well. ``rst_n``
+and ``cfg_rst_n`` are asynchronous inputs taken through synchronisers and carry
+no budget.
+
+The block's constraints assume that every input, the clocks included, is
+driven by a ``BUFx2_ASAP7_75t_R`` and that every output drives 4 fF. The 4 ns
+scan budgets are 40% of the 10 ns shift period. These are the project's own
+assumptions, made for adjacent blocks joined by short wires. A weaker driver, a
+larger load or a longer wire uses up part of the budgets above and must be
+checked by the chip team against the block's timing model.
+
+Pins
+----
+
+The block's core is about 142 um wide and 284 um tall, an estimate from the
+design plan that the first synthesis replaces and RTL freeze fixes. Pins on the
+west and east edges are on M4, and pins on the north and south edges on M5.
+Lane ``l`` of an edge means the ``l``-th sixteenth of that edge, counted from
+the north, which matches the ALU lane pitch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Order
+   * - West
+     - ``res_data``, ``res_mask``
+     - Lane order north to south. Lane ``l`` holds ``res_data[32l+31:32l]``
+       from its lowest bit, then ``res_mask[l]``.
+   * - West
+     - ``clk``, ``rst_n``, ``req_*``, ``res_valid``, ``res_warp``, ``res_reg``
+     - Centred on the middle of the edge between lanes 7 and 8, with ``clk``
+       at the middle.
+   * - East
+     - ``bnd_src0``, ``bnd_src1``, ``bnd_src2``, ``bnd_mask``
+     - Lane order north to south. Lane ``l`` holds the lane's 32 bits of
+       ``bnd_src0``, ``bnd_src1`` and ``bnd_src2`` in turn, each from its
+       lowest bit, then ``bnd_mask[l]``.
+   * - East
+     - ``bnd_valid``, ``bnd_ready``, ``bnd_tag``
+     - Centred on the middle of the edge between lanes 7 and 8.
+   * - North
+     - ``cfg_clk``, ``cfg_rst_n``, ``cfg_req``, ``cfg_ack``, ``cfg_write``,
+       ``cfg_addr``, ``cfg_wdata``, ``cfg_rdata``
+     - Above the west band at the north-west end of the edge, in that order
+       west to east.
+   * - South
+     - ``scan_en``, ``scan_in``, ``scan_out``
+     - Above the west band, ``scan_en`` first, then chain by chain with
+       ``scan_in[k]`` beside ``scan_out[k]``, west to east.
+
+The block routes its signals on M1 to M7 and carries its power grid on M8 and
+M9, so it leaves no layer for chip wiring across it. Its supply is taken from
+the M8 and M9 grid. The 3% static drop allowed on each rail is spent inside the
+block, so the chip's own drop to the block's grid adds to it.
+
+Scan
+----
+
+The block has 21 scan chains, inserted after synthesis. Chains ``2s`` and
+``2s + 1`` run through physical slice ``s``, chains 16 to 19 through the top's
+``clk`` flops and chain 20 through its ``cfg_clk`` flops. Each chain holds
+flops of one clock, and the reset synchroniser flops are in no chain. The
+estimated lengths are at most about 1,000 flops (design plan, section
+Derivations). The scan flops have only an inverted output, so a chain of odd
+length returns its input inverted.
+
+In shift mode ``scan_en`` is high, both clocks run at 10 ns and every clock gate
+in the block is open. The constraints cover the functional and shift modes
+only. Capture runs at the functional clocks with ``scan_en`` low and is covered
+by the functional constraints.
+
+Hand-off views
+--------------
+
+The Makefile builds every view from a clean checkout with the installed tools.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Contents
+   * - GDS
+     - Merged layout of ``pcrf_top`` with its eight slices. The PDK has no
+       layout for ``fakeregfile_128x64``, so each macro is an empty cell of
+       that name.
+   * - LEF
+     - Abstract of ``pcrf_top``: outline, pins with their layers,
+       obstructions on the signal layers, and ``VDD`` and ``VSS`` on the M8 and
+       M9 grid.
+   * - Liberty
+     - Timing model of ``pcrf_top`` in the functional mode at the slow and the
+       fast corner.
+   * - Netlist
+     - Verilog netlist of the routed top and of the slice, with scan chains.
+   * - SPEF
+     - Parasitics of the routed top and of the slice at each corner.
+   * - SDC
+     - Constraints of the functional and the shift mode, as used for sign-off.
+
+The PDK provides only a typical model of ``fakeregfile_128x64`` (0.7 V, 25 C),
+with no slow or fast corner. Every figure that rests on it is an estimate: the
+slack of paths that start or end at a macro pin at the slow and fast corners,
+the hold margin at the macro write pins, and the power and static drop, for
+which each macro is taken as 1.5 mW. No port path passes through a macro, so
+the port timing in the block's Liberty model does not rest on the SRAM model.
+The outline, areas and chain lengths in the design plan are estimates until the
+first synthesis.

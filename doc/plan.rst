@@ -1,0 +1,700 @@
+Polar-Cascade-RF design plan
+============================
+
+Polar-Cascade-RF is the register file and operand collector block of one half of
+a shader core. It is built as a top level, ``pcrf_top``, holding eight copies of
+one hardened partition, ``pcrf_slice``. Each slice is one physical slice of the
+register file: one row of four two-port SRAM macros (``fakeregfile_128x64``),
+one per bank, with the read registers and every collector's share of the
+operands for its 64 bits. The ports and the behaviour seen at them are specified
+in the interface specification.
+
+Parameters
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Value
+     - Meaning
+   * - ``NUM_COLLECTORS``
+     - 6
+     - Operand collectors, planned 6, accepted range 2 to 8, set after the
+       first synthesis. Set in ``pcrf_pkg`` so that
+       the slice, which the top instantiates without an override, always
+       matches.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Level
+     - Contents
+   * - ``pcrf_req_queue``
+     - top
+     - Two-entry queue at the dispatch port. ``req_ready`` is a register. Each
+       entry stores the request and its warp's offset, read at acceptance.
+   * - ``pcrf_collector_ctrl``
+     - top
+     - Collector state, allocation, age order, landing of operands, dispatch
+       choice and release.
+   * - ``pcrf_arbiter``
+     - top
+     - For each bank, the oldest waiting read wins. With packing enabled, the
+       oldest remaining read whose physical slice mask is disjoint from the
+       winner's wins second. Drives the macro read pins directly.
+   * - ``pcrf_slice``
+     - partition
+     - Four macros, their read data registers, every collector's 64-bit share
+       of its three operands with a 4:1 bank select and clock gates, the
+       dispatch select and the slice output register.
+   * - ``pcrf_writeback``
+     - top
+     - Result bus register, inverse remap to physical slices, lane write
+       masks, write address and bank enables.
+   * - ``pcrf_bundle_out``
+     - top
+     - Output stage control, rotation from physical slice order to lane order
+       and the bundle output register.
+   * - ``pcrf_csr``
+     - top
+     - Control registers in the core domain and the core side of the control
+       handshake.
+   * - ``pcrf_cfg_port``
+     - top
+     - ``cfg_clk`` side of the control port.
+   * - ``pcrf_sram_128x64``, ``pcrf_clock_gate``, ``pcrf_sync``,
+       ``pcrf_reset_sync``
+     - both
+     - Wrappers for the macro, the clock gate cell, a two-flop synchroniser and
+       the reset synchroniser.
+
+Pipeline
+--------
+
+Edge 0 is the edge at which a request is accepted. A converged request with its
+three sources in three banks, meeting no conflict, moves as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register written
+     - Place
+   * - 0
+     - Request queue entry, with the warp's offset
+     - west band
+   * - 1
+     - Collector state (allocation)
+     - west band
+   * - 2
+     - Macro read address and enable, sampled by the macro. The grant is
+       computed in cycle 2 from the registered collector state and drives the
+       macro pins. The grant is also registered in the top.
+     - macros, west band
+   * - 3
+     - Read data register beside each macro; the grant moves one stage on
+     - slice, west band
+   * - 4
+     - Collector operand register, through the bank select; the operand is
+       marked landed
+     - slice, west band
+   * - 5
+     - Slice output register (dispatch select) and bundle tag, mask and
+       offset; the collector is released and can be allocated again at this
+       same edge
+     - slice east edge, top
+   * - 6
+     - Bundle output register, after the rotation to lane order
+     - east band
+
+A result beat is registered at edge 0 of its own. In cycle 1 it is remapped to
+physical slices and drives the macros' write pins, which the macros sample at
+edge 1.
+
+Collector control
+-----------------
+
+Each collector holds: valid, warp, three source registers, the 16-bit lane mask,
+the 8-bit physical slice mask (lane pairs with an active lane, rotated by the
+offset), offset, tag, and for each operand a waiting bit (read not granted yet).
+Two grant stages per collector and operand follow a granted read to the edge at
+which it lands in the operand register.
+
+Age order is an ``N x N`` matrix: ``older[i][j]`` is set when collector ``i``
+was allocated before collector ``j``. A warp matrix ``blocks[i][j]`` is set when
+``i`` is older than ``j`` and holds the same warp. Both are written at
+allocation, so no comparison of warps is needed in the cycle.
+
+* Allocation: the queue head moves into the lowest-numbered free collector. A
+  collector that is released at an edge counts as free at that edge. Because
+  the release depends on ``bnd_ready``, two choices are computed from registered
+  state (with and without the release), and the release only selects between
+  them.
+* Reads: a collector requests bank ``b`` when one of its operands waits for a
+  register in bank ``b``. A grant to collector ``c`` for bank ``b`` reads the
+  register of its lowest waiting operand in that bank, and lands in every
+  waiting operand of ``c`` that names the same register.
+* Dispatch: a collector is ready when no operand waits and no grant is in
+  flight. The candidate is the oldest ready collector with no older collector of
+  the same warp. The candidate is dispatched (released) at an edge where the
+  slice output register is empty or moves on.
+* An empty slice mask leaves every operand not waiting, so such a request is
+  ready in the cycle after allocation.
+
+Arbiter
+-------
+
+For each bank ``b``, in the cycle after the collector state is registered:
+
+* First grant: the oldest collector requesting bank ``b``.
+* Second grant, with ``PACK_EN`` set: the oldest other collector requesting bank
+  ``b`` whose physical slice mask is disjoint from the first winner's. Disjoint
+  masks between every pair of collectors are kept in a registered matrix,
+  written at allocation.
+* Macro pins: in slice ``s``, bank ``b``'s read enable is high when ``s`` is in
+  the first or second winner's slice mask, and its address is
+  ``8 * warp + register / 4`` of the winner that owns slice ``s``.
+* Counters: a bank with a requesting collector left without a grant counts a
+  conflict. Every grant counts in ``GRANTS``, every second grant in ``PACKED``.
+
+Slice interface
+---------------
+
+``N`` is ``NUM_COLLECTORS``. Index ``3c + o`` stands for operand ``o`` of
+collector ``c``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     - Core clock, to the macros' ``rclk`` and ``wclk`` and the flops.
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 2, 2
+     - Scan. ``scan_en`` opens the clock gates.
+   * - ``rd_en``
+     - in
+     - 4
+     - Read enable of bank ``b``'s macro at bit ``b``, sampled at edge 2.
+   * - ``rd_addr``
+     - in
+     - 28
+     - Read entry of bank ``b`` at ``[7b+6:7b]``.
+   * - ``wr_en``
+     - in
+     - 4
+     - Write enable of bank ``b``'s macro, sampled at the beat's edge 1.
+   * - ``wr_addr``
+     - in
+     - 7
+     - Write entry, shared by the four macros.
+   * - ``wr_data``
+     - in
+     - 64
+     - Write data of the lane pair stored in this slice.
+   * - ``wr_mask``
+     - in
+     - 2
+     - Lane write enables: bit 0 for bits [31:0], bit 1 for bits [63:32].
+   * - ``op_load``
+     - in
+     - 3N
+     - Load operand ``3c+o`` from the read data registers at the next edge.
+   * - ``op_bank``
+     - in
+     - 6N
+     - Bank of operand ``3c+o`` at ``[2(3c+o)+1:2(3c+o)]``, steady during a
+       collector's life.
+   * - ``disp_sel``
+     - in
+     - N
+     - One-hot dispatch candidate.
+   * - ``disp_load``
+     - in
+     - 1
+     - Load the slice output register from the candidate at the next edge.
+   * - ``out_data``
+     - out
+     - 192
+     - Slice output register, operand ``o`` at ``[64o+63:64o]``.
+
+The slice has no reset. Its valid state lives in the top, and every register in
+the slice holds data whose use the top controls.
+
+Floorplan
+---------
+
+The block is a rectangle twice as tall as it is wide, matching the ALU lane
+stack on its east side. Its core is about 142 by 284 um, an estimate derived
+under Derivations that the first synthesis replaces. The outline is fixed at
+RTL freeze. The core is divided into three bands, west to east.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - Contents
+     - Width (estimate)
+   * - West
+     - Result bus register and writeback remap, request queue, collector
+       control and arbiter at mid height, control registers and the core side
+       of the control handshake. ``pcrf_cfg_port`` sits at the north end.
+     - 20 um
+   * - Slices
+     - The eight ``pcrf_slice`` instances, stacked north to south in physical
+       slice order, with the routing channel between slices 3 and 4.
+     - 90 um
+   * - East
+     - Bundle metadata register, rotation to lane order and the bundle output
+       register, beside the east pins.
+     - 32 um
+
+The east band is as wide as the rotation's vertical wires need, and the west
+band as wide as the writeback remap and the arbiter's lines to the slices need
+(see Derivations). The slice band is the width of one slice, which holds its
+four macros, its two channels and the collectors.
+
+Physical slice 0 lies at the north edge. Each slice is one macro row of 125
+cell rows (33.75 um). The height left over by the macro rows and the channel is
+spread between the slices in whole rows, so that with offset 0 every slice lies
+about level with the pins of its own lane pair.
+
+Mid-height channel
+~~~~~~~~~~~~~~~~~~
+
+Over the slices no layer is left to the top for horizontal wiring, because a
+slice routes on M1 to M6, M7 is the top's vertical layer and M8 and M9 carry
+power. A channel of 10 cell rows (2.7 um) therefore separates physical slices
+3 and 4, level with the arbiter and the clock entry. It carries the following
+signals on M2, M4 and M6:
+
+* ``bnd_ready``, westward to the collector control.
+* The bundle's valid, tag, mask and offset, eastward to the bundle metadata
+  register.
+* ``clk`` to the flops of the east band, about 1,560 of them.
+* The synchronised core reset, ``scan_en`` and the links of the top's scan
+  chains into the east band.
+
+The bundle metadata register (edge 5) is placed at the east end of the
+channel. The crossing then falls in cycle 5, and cycle 6 is left to the fan-out
+of the offset to the rotation selects along the east band.
+
+Slice arrangement
+~~~~~~~~~~~~~~~~~
+
+Inside a slice the parts are placed west to east as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Position
+     - Contents
+   * - 1
+     - Bank 0 macro, orientation FN
+   * - 2
+     - Channel with the read data registers of banks 0 and 1 and their write
+       inputs
+   * - 3
+     - Bank 1 macro, orientation N
+   * - 4
+     - Bank 2 macro, orientation FN
+   * - 5
+     - Channel with the read data registers of banks 2 and 3 and their write
+       inputs
+   * - 6
+     - Bank 3 macro, orientation N
+   * - 7
+     - Collectors: operand registers with their bank selects and clock gates,
+       dispatch select and slice output register
+
+The macro's pins are on its west side in orientation N, so mirroring banks 0
+and 2 turns their pins towards banks 1 and 3 across the two channels. Banks 1
+and 2 stand back to back. M1 to M4 are blocked over the macros, so the read
+data of banks 0 and 1 crosses banks 2 and 3 eastward on M6. The slice has
+``clk``, scan, the read and write inputs and the collector controls on its west
+edge, and ``out_data`` on its east edge.
+
+Pins
+~~~~
+
+The dispatch port and the result bus are on the west edge, with the result
+bus in lane order north to south. The bundle is on the east edge in lane order
+north to south, with the 96 operand bits of each lane inside that lane's
+sixteenth of the edge. The control port is on the north edge above the west
+band, and the scan ports are on the south edge. Pins on the west and east edges
+use M4, and pins on the north and south edges use M5. The pin order is given in
+the integration notes, section Pins.
+
+Room for the late change
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The west band keeps a region beside the arbiter, at mid height, free for about
+1,500 cells of the planned age counters and threshold register. At an average
+cell area of about 0.15 um2 (an estimate) these take about 230 um2, or about
+19 um of the band's height at 60% density. A placement blockage keeps the
+region free in the frozen design, so the late change needs no new outline, pin
+or macro position.
+
+Clocking
+--------
+
+``clk`` enters at the middle of the west edge. Its tree runs from there to the
+flops of the west band, to the clock pins of the eight slices on their west
+edges and, through the mid-height channel, to the flops of the east band. The
+slices' clock pins are balanced against the top's flops with each slice's own
+insertion delay, so a slice pin receives the edge earlier by the delay of the
+slice's tree. Inside a slice the macros' ``rclk`` and ``wclk`` are on ``clk``,
+together with the slice's flops.
+
+``cfg_clk`` enters on the north edge and drives only the ``cfg_clk`` side of
+``pcrf_cfg_port``, placed at the north end of the west band.
+
+Clock gates
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Level
+     - Enable
+     - Gates
+   * - Collector operand register
+     - slice
+     - ``op_load`` of the operand
+     - 3N per slice
+   * - Read data register of a macro
+     - slice
+     - read enable of that macro, registered at edge 2
+     - 4 per slice
+   * - Slice output register
+     - slice
+     - ``disp_load``
+     - 1 per slice
+   * - Bundle output register
+     - top
+     - a new bundle is loaded
+     - as the tree needs
+
+Every gate's test enable is ``scan_en``. A gate in front of flops that have a
+reset value is also opened by the synchronised reset, so the reset reaches
+them while the port is stalled.
+
+Reset synchronisers
+~~~~~~~~~~~~~~~~~~~
+
+``rst_n`` and ``cfg_rst_n`` each pass through a ``pcrf_reset_sync`` of two
+flops without asynchronous clear, on ``clk`` and on ``cfg_clk`` respectively,
+placed beside their pins. No flop in the block has an asynchronous reset. The
+synchroniser output drives every synchronous reset of its domain, the gates of
+``req_ready``, ``bnd_valid``, ``cfg_ack`` and the incoming ``res_valid``, and
+the start of a control access in the core. Its fan-out is timed as an ordinary
+path within one cycle. The synchroniser flops are in no scan chain, and the
+slices have no reset.
+
+Scan shift
+~~~~~~~~~~
+
+In the shift mode ``scan_en`` is high, ``clk`` and ``cfg_clk`` both run at 10 ns
+and every clock gate is open. Each chain holds flops of one clock, so shift has
+no path between the clocks. The scan ports have 4 ns budgets in each direction.
+
+Power
+-----
+
+The top's grid runs on M8 (horizontal) and M9 (vertical) over the whole block.
+It feeds the cell rails of the bands and of the channel through via stacks, and
+over the slice band it reaches each slice's supply pins on M6 through M7. The
+slice's own grid joins its cell rails and its macros' M4 supply pins through
+vertical M5 straps to those horizontal M6 straps, and the slice keeps its
+signals on M1 to M6.
+
+The specification allows a static drop of 3% on each rail. The drops of the two
+levels add, so the budget is shared between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Path
+     - Static drop per rail
+   * - Top
+     - Grid to the slice supply pins and the top's cell rails
+     - 2%
+   * - Slice
+     - Supply pins to the cells and the macro pins
+     - 1%
+
+Each macro is taken as 1.5 mW, which makes 6 mW per slice and 48 mW for the
+32 macros, or about 2.4 mA per macro at 0.63 V. The cells' power comes from the
+activity of the sustained workload run.
+
+Derivations
+-----------
+
+Latency
+~~~~~~~
+
+A converged request accepted at edge 0 is written into the bundle output
+register at edge 6 (see Pipeline), so ``bnd_valid`` rises after edge 6. The
+latency is 6 cycles against the specification's limit of 7. The spare cycle
+must not be spent inside a collector's life.
+
+Collector life and rate
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A collector is allocated at edge 1 and released at edge 5, where it can be
+allocated again, so every bundle holds a collector for 4 cycles. N collectors
+therefore give at most N/4 bundles per cycle, and the single bundle port at
+most one, so the rate is at most min(1, N/4). The specification scales both
+required rates linearly from 0.4 at N = 2 to their full values at N = 6 (1.0
+converged, 0.85 on the sustained workload). The last column gives the longest
+mean collector life at which N collectors still meet the sustained rate (N over
+that rate).
+
+.. list-table::
+   :header-rows: 1
+
+   * - N
+     - Bound min(1, N/4)
+     - Required, converged
+     - Required, sustained
+     - Longest mean life for the sustained rate (cycles)
+   * - 2
+     - 0.50
+     - 0.40
+     - 0.40
+     - 5.00
+   * - 3
+     - 0.75
+     - 0.55
+     - 0.51
+     - 5.85
+   * - 4
+     - 1.00
+     - 0.70
+     - 0.63
+     - 6.40
+   * - 5
+     - 1.00
+     - 0.85
+     - 0.74
+     - 6.78
+   * - 6
+     - 1.00
+     - 1.00
+     - 0.85
+     - 7.06
+   * - 7
+     - 1.00
+     - 1.00
+     - 0.85
+     - 8.24
+   * - 8
+     - 1.00
+     - 1.00
+     - 0.85
+     - 9.41
+
+The sustained workload has warps 0 to 7 converged and warps 8 to 15 with one
+contiguous half of their lanes active (lanes 0 to 7 or 8 to 15, chosen at
+random). Warp ``w`` has offset 4 × (``w`` mod 2), so two diverged warps whose
+halves land on opposite halves of the slices can pack. Sources are random, bank
+conflicts included, and ``bnd_ready`` is held high. The converged run draws the
+three sources of each request from three different banks.
+
+Sustained margin at N = 2
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At N = 2 the sustained rate of 0.4 allows a mean collector life of 5.0 cycles.
+Bank conflicts of random sources are estimated to stretch the mean life to 4.7
+to 4.9 cycles, which gives 0.41 to 0.43 bundles per cycle and leaves 0.1 to 0.3
+cycles of margin. One more stage inside a collector's life would take the mean
+life to 5.7 to 5.9 cycles and miss the requirement, so no stage may be added
+between edges 1 and 5. The workload run measures the rate.
+
+Outline
+~~~~~~~
+
+Utilization is the cell area of every level plus the macro area, over the top's
+core area. With the starting utilization of 56% and a height twice the width:
+
+::
+
+   A_core = (A_cells + A_macros) / 0.56
+   W      = sqrt(A_core / 2)
+   H      = 2 W
+
+   A_macros = 32 × 8.36 um × 33.6 um = 8,989 um2
+   A_cells  = about 11,500 um2 (estimate, all levels)
+   A_core   = about 36,590 um2, W = 135.3 um, H = 270.5 um
+
+The macro rows and the channel bound the height from below, and the three
+bands bound the width:
+
+::
+
+   H >= 8 × 33.75 um + 2.7 um = 272.7 um
+   W >= 20 um + 90 um + 32 um = 142 um
+
+With H = 2W the width bound governs:
+
+::
+
+   W = 142 um, H = 284 um, A_core = 40,330 um2
+   utilization = (11,500 + 8,989) / 40,330 = 50.8 %
+
+At the estimated cell area the bands set the outline, and 56% would need at
+least 13,600 um2 of cells. Otherwise the utilization is listed as a miss with
+its figure and cause. All these figures rest on estimated cell areas and will
+be replaced by those of the first synthesis.
+
+Pins per edge
+~~~~~~~~~~~~~
+
+The counts follow from the port list of the interface specification.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+   * - West
+     - ``clk`` and ``rst_n`` (2), dispatch request (50), result bus (538)
+     - 590
+   * - East
+     - bundle (1,567)
+     - 1,567
+   * - North
+     - ``cfg_clk`` and ``cfg_rst_n`` (2), control port (75)
+     - 77
+   * - South
+     - ``scan_en``, ``scan_in`` and ``scan_out`` (1 + 21 + 21)
+     - 43
+   * - Total
+     -
+     - 2,277
+
+On the east edge one lane's sixteenth is 17.75 um (284 / 16), which holds 369
+M4 tracks at 48 nm for the lane's 97 pins.
+
+Vertical wiring in the bands
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The writeback remap and the bundle rotation each need wires that run the full
+height of the bands and are tapped in every slice row, on the vertical layers
+M3, M5 and M7. A quarter of the tracks is left to the grid's via stacks and to
+the band's own local wiring, so 75% are counted. The pitches are those of the
+PDK's technology LEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Pitch
+     - Tracks per um
+   * - M3
+     - 36 nm
+     - 27.8
+   * - M5
+     - 48 nm
+     - 20.8
+   * - M7
+     - 64 nm
+     - 15.6
+   * - Sum
+     -
+     - 64.2, or 48.2 at 75%
+
+::
+
+   writeback remap (512 data + 16 mask): 528 / 48.2 = 11.0 um
+   west band, 20 um:  20 × 64.2 = 1,285 tracks, 964 at 75%
+                      964 - 528 = 436 tracks left for the arbiter's lines
+                      and the band's own logic
+
+   bundle rotation (3 × 512): 1,536 / 48.2 = 31.9 um
+   east band, 32 um:  32 × 64.2 = 2,056 tracks, 1,542 at 75%
+
+Channel wiring
+~~~~~~~~~~~~~~
+
+The channel carries 45 signals: ``bnd_ready`` (1), the bundle's valid, tag,
+mask and offset (33), ``clk`` (1), the synchronised core reset (1), ``scan_en``
+(1) and up to 8 scan chain links. Its 10 rows (2.7 um) hold 56 M4 tracks and 42
+M6 tracks, 98 in all, so the signals take 46% of them and leave M2 to the
+channel's cells.
+
+Scan chains
+~~~~~~~~~~~
+
+The block has 21 chains: two in each slice, four through the top's ``clk``
+flops and one through the ``cfg_clk`` flops. The flop counts below are
+estimated from the units' registers. Scan insertion gives the real counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Registers
+     - Flops at N = 2
+     - N = 6
+     - N = 8
+   * - Slice
+     - read data 4 × 64, operands 3 × N × 64, output 192, registered read
+       enables 4
+     - 836
+     - 1,604
+     - 1,988
+   * - Top, ``clk``
+     - result register 538, bundle output register 1,565 and valid,
+       metadata 33, queue 105, collectors 69 N plus three N × N matrices,
+       control registers and core side of the handshake 274
+     - 2,666
+     - 3,038
+     - 3,260
+   * - Top, ``cfg_clk``
+     - ``cfg_clk`` side of the control port
+     - about 35
+     - about 35
+     - about 35
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops per chain at N = 2
+     - N = 6
+     - N = 8
+   * - 0 to 15 (two per slice)
+     - ``clk``
+     - 418
+     - 802
+     - 994
+   * - 16 to 19
+     - ``clk``
+     - 667
+     - 760
+     - 815
+   * - 20
+     - ``cfg_clk``
+     - about 35
+     - about 35
+     - about 35
+
+The longest chain stays within about 1,000 flops over the whole range of
+``NUM_COLLECTORS``, and a full load takes at most about 10 us at the 10 ns
+shift period.

@@ -1,0 +1,89 @@
+# Polar-Cascade-RF, delivered block. Figures from the requirements: SS 0.63 V 100 C with 5% OCV,
+# hold also at FF, core clock 1.05 GHz, control port on its own 250 MHz clock, scan shift at 100 MHz.
+kind = "block"
+kit = "asap7"
+cells = 44000                     # twice this level's own estimate (the slices are counted at their level)
+
+[timing]
+
+# core clock, functional mode
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 0.952
+uncertainty_ns = [0.008, 0.030]
+
+# control port clock, functional mode
+[[timing.clock]]
+name = ["cfg_clk"]
+modes = ["func"]
+period_ns = 4.0
+uncertainty_ns = [0.008, 0.030]
+
+# every clock during scan shift
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+# dispatch request port, west edge; the budget holds both ways (req_ready too)
+[[timing.port]]
+name = ["req_*"]
+modes = ["func"]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.380]
+
+# core result bus, west edge; it crosses the core
+[[timing.port]]
+name = ["res_*"]
+modes = ["func"]
+input_ns = [0.0, 0.475]
+
+# bundle port to the adjacent ALU lanes, east edge; the budget holds both ways (bnd_ready too)
+[[timing.port]]
+name = ["bnd_*"]
+modes = ["func"]
+input_ns = [0.0, 0.335]
+output_ns = [0.0, 0.335]
+
+# control port from the job manager, north edge, on cfg_clk
+[[timing.port]]
+name = ["cfg_*"]
+modes = ["func"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# scan shift: every port at 40% of the shift period
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# drive and load at every port, in every mode
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[limits]
+ir_drop_pct = 2.0                 # 3% per rail shared: 2% here, 1% inside the slice
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+
+# throughput and latency, printed by the bench as FIGURE lines
+[[goal]]
+figure = "bench_converged_rate_permille"
+min = 1000
+
+[[goal]]
+figure = "bench_sustained_rate_permille"
+min = 850
+
+[[goal]]
+figure = "bench_latency_cycles"
+max = 7
