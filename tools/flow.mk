@@ -1,0 +1,98 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.SECONDEXPANSION:
+
+FLOW_HOME ?= /opt/orfs/flow
+THREADS ?= 8
+SYNTH_TOOL ?= gatesyn
+PNR_TOOL ?= /usr/local/bin/laypnr
+
+# synthesis
+# build/<design>/synth/synth.v, with the log beside it
+build/%/synth/synth.v: tools/synth.tcl $$($$*_RTL) $$($$*_SDC)
+	mkdir -p $(@D)
+	TMPDIR=/tmp FLOW_HOME=$(FLOW_HOME) $(SYNTH_TOOL) tools/synth.tcl $* $(@D) $($*_SDC) $($*_RTL) \
+	  2>&1 | tee $(@D)/synth.log
+
+synth-slice: build/pcrf_slice/synth/synth.v
+synth-top: build/pcrf_top/synth/synth.v
+
+# layout, slice
+# The stock flow runs stage by stage with the router tool in place of
+# OpenROAD; this file keeps the stage order, and each stage restarts from
+# the database of the one before.
+SLICE_WORK := $(abspath build/pcrf_slice/orfs)
+SLICE_RESULTS := $(SLICE_WORK)/results/asap7/pcrf_slice/base
+SLICE_CONFIG := $(abspath flow/slice/config.mk)
+SLICE_FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=$(SLICE_CONFIG) WORK_HOME=$(SLICE_WORK) \
+  OPENROAD_EXE=$(PNR_TOOL) NUM_CORES=$(THREADS) \
+  SYNTH_NETLIST_FILES=$(abspath build/pcrf_slice/synth/synth.v)
+SLICE_FLOORPLAN_SCRIPTS := $(addprefix flow/slice/,macros.tcl tapcell.tcl pdn.tcl pins.tcl scan_swap.tcl)
+
+$(SLICE_RESULTS)/1_synth.odb: build/pcrf_slice/synth/synth.v $(pcrf_slice_SDC)
+	mkdir -p $(@D)
+	cp build/pcrf_slice/synth/synth.v $(@D)/1_2_yosys.v
+	cp $(pcrf_slice_SDC) $(@D)/1_2_yosys.sdc
+	$(SLICE_FLOW) do-1_synth
+
+# A change of flow/slice/config.mk restarts nothing by itself: remove the
+# database of the first stage that it touches.
+$(SLICE_RESULTS)/2_floorplan.odb: $(SLICE_RESULTS)/1_synth.odb $(SLICE_FLOORPLAN_SCRIPTS)
+	$(SLICE_FLOW) do-floorplan
+
+$(SLICE_RESULTS)/3_place.odb: $(SLICE_RESULTS)/2_floorplan.odb flow/slice/scan_stitch.tcl
+	$(SLICE_FLOW) do-place
+
+$(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_place.odb flow/slice/cts_setup.tcl flow/slice/cts_repair.tcl
+	$(SLICE_FLOW) do-cts
+
+$(SLICE_RESULTS)/5_1_grt.odb: $(SLICE_RESULTS)/4_cts.odb
+	$(SLICE_FLOW) do-5_1_grt
+
+$(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/5_1_grt.odb
+	$(SLICE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(SLICE_RESULTS)/6_final.odb: $(SLICE_RESULTS)/5_route.odb
+	$(SLICE_FLOW) do-finish do-gds
+
+# the files that signoff reads
+build/pcrf_slice/final/final.def: $(SLICE_RESULTS)/6_final.odb
+	mkdir -p $(@D)
+	cp $(SLICE_RESULTS)/6_final.gds $(@D)/final.gds
+	echo "read_db $<; write_def $@" > $(@D)/write_def.tcl
+	$(PNR_TOOL) -exit -no_init -threads $(THREADS) $(@D)/write_def.tcl
+
+floorplan-slice: $(SLICE_RESULTS)/2_floorplan.odb
+place-slice: $(SLICE_RESULTS)/3_place.odb
+cts-slice: $(SLICE_RESULTS)/4_cts.odb
+grt-slice: $(SLICE_RESULTS)/5_1_grt.odb
+route-slice: $(SLICE_RESULTS)/5_route.odb
+final-slice: build/pcrf_slice/final/final.def
+
+# a DEF of each stage, for openroad's pictures and for signoff --early
+build/pcrf_slice/%.def: $(SLICE_RESULTS)/$$*.odb
+	echo "read_db $<; write_def $@" > $(@D)/write_def.tcl
+	$(PNR_TOOL) -exit -no_init -threads $(THREADS) $(@D)/write_def.tcl
+
+.PHONY: synth-slice synth-top floorplan-slice place-slice cts-slice grt-slice route-slice final-slice
+
+# stage reports: make report-slice STAGE=3_place
+STAGE ?= 3_place
+report-slice:
+	mkdir -p build/pcrf_slice/reports
+	$(SLICE_FLOW) run RUN_SCRIPT=$(abspath flow/slice/report.tcl) REPORT_STAGE=$(STAGE) \
+	  RUN_LOG_NAME_STEM=report_$(STAGE) > build/pcrf_slice/reports/$(STAGE).txt 2>&1
+
+.PHONY: report-slice
+
+# timing views and abstract, one session for each corner
+VIEW_STAGE ?= 6_final
+views-slice: $(SLICE_RESULTS)/$(VIEW_STAGE).odb flow/slice/views.tcl
+	for corner in slow fast typical; do \
+	  $(SLICE_FLOW) run RUN_SCRIPT=$(abspath flow/slice/views.tcl) CORNERS=$$corner \
+	    VIEW_STAGE=$(VIEW_STAGE) VIEW_DIR=$(abspath build/pcrf_slice/views) \
+	    RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
+	done
+
+.PHONY: views-slice
