@@ -1,0 +1,66 @@
+# testbench runs in poppy and in Verilator
+
+# the file list names the kit's clock gate model through FLOW_HOME
+export FLOW_HOME ?= /opt/orfs/flow
+
+BENCH_DIR := build/bench
+BENCH_TOP := pcrf_tb
+BENCH_LIST := tb/files.f
+BENCH_SOURCES := $(shell grep -v '^[$$]' $(BENCH_LIST))
+BENCH_PERIOD := 0.952
+BENCH_SEED ?= 1
+BENCH_THREADS ?= 4
+
+# run names, random-N being +test=random +seed=N
+BENCH_RUNS := converged workload latency random-1 random-2 hazards csr resets
+
+bench_plusargs = $(if $(filter random-%,$(1)),+test=random +seed=$(patsubst random-%,%,$(1)),+test=$(1)) +period_ns=$(BENCH_PERIOD)
+
+# a run passes on exit 0 with BENCH PASS and no BENCH FAIL
+define bench_verdict
+@passed=0; failed=0; \
+	for run in $(BENCH_RUNS); do \
+	  log=$(BENCH_DIR)/$(1)/$$run.log; \
+	  if [ "$$(cat $$log.rc 2>/dev/null)" = 0 ] && grep -q '^BENCH PASS$$' $$log && ! grep -q 'BENCH FAIL' $$log; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    failed=$$((failed + 1)); \
+	    echo "FAILED $$run: $$(grep -m1 'BENCH FAIL' $$log || tail -n 1 $$log)"; \
+	  fi; \
+	done; \
+	echo "$(1): $$passed passed, $$failed failed"; \
+	[ $$failed = 0 ]
+endef
+
+.PHONY: bench bench-verilator $(BENCH_RUNS:%=bench-poppy-%) $(BENCH_RUNS:%=bench-verilator-%)
+
+# poppy compiles and runs in one step
+bench: $(BENCH_RUNS:%=bench-poppy-%)
+	$(call bench_verdict,poppy)
+
+$(BENCH_RUNS:%=bench-poppy-%): bench-poppy-%:
+	@mkdir -p $(BENCH_DIR)/poppy
+	@poppy sim -f $(BENCH_LIST) --threads $(BENCH_THREADS) \
+	  --top $(BENCH_TOP) --seed $(BENCH_SEED) $(call bench_plusargs,$*) \
+	  > $(BENCH_DIR)/poppy/$*.log 2>&1; echo $$? > $(BENCH_DIR)/poppy/$*.log.rc
+	@echo "poppy $*: $$(grep -m1 -h 'BENCH' $(BENCH_DIR)/poppy/$*.log || echo no verdict)"
+
+# Verilator as the sign-off bench check builds it, from a random start
+BENCH_VERILATOR := $(BENCH_DIR)/verilator/obj/bench
+
+$(BENCH_VERILATOR): $(BENCH_LIST) $(BENCH_SOURCES)
+	@mkdir -p $(BENCH_DIR)/verilator
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  -Wno-MODDUP -Wno-TIMESCALEMOD --x-initial unique --x-assign unique -j $(BENCH_THREADS) \
+	  --top-module $(BENCH_TOP) --Mdir $(BENCH_DIR)/verilator/obj -o bench \
+	  -f $(BENCH_LIST) > $(BENCH_DIR)/verilator/build.log 2>&1 \
+	  || { grep -m5 '%Error' $(BENCH_DIR)/verilator/build.log; exit 1; }
+
+bench-verilator: $(BENCH_RUNS:%=bench-verilator-%)
+	$(call bench_verdict,verilator)
+
+$(BENCH_RUNS:%=bench-verilator-%): bench-verilator-%: $(BENCH_VERILATOR)
+	@$(BENCH_VERILATOR) +verilator+seed+$(BENCH_SEED) +verilator+rand+reset+2 $(call bench_plusargs,$*) \
+	  > $(BENCH_DIR)/verilator/$*.log 2>&1; echo $$? > $(BENCH_DIR)/verilator/$*.log.rc
+	@echo "verilator $*: $$(grep -m1 -h 'BENCH' $(BENCH_DIR)/verilator/$*.log || echo no verdict) \
+	  ($$(grep -h -o 'cpu [0-9.]* s' $(BENCH_DIR)/verilator/$*.log))"
