@@ -234,8 +234,9 @@ beat's sampling edge.
    * - Result beat and request for the same register, ``W > R``, before the
        bundle is offered
      - Free per lane pair: each lane pair of the operand returns a value that
-       the lane pair held at some edge from ``R`` to the edge at which the bundle
-       is first offered. It never returns a value older than ``R`` or a mixture
+       its storage location (physical slice ``(p + offset) mod 8`` with the
+       offset taken at ``R``) held at some edge from ``R`` to the edge at which
+       the bundle is first offered. It never returns a value older than ``R`` or a mixture
        within one lane pair.
    * - Result beat after the bundle is first offered
      - Not seen by that bundle.
@@ -288,7 +289,8 @@ The control port is a four-phase handshake on ``cfg_clk``:
 #. The block lowers ``cfg_ack``. A new access may start only after ``cfg_ack``
    is low.
 
-``cfg_rdata`` holds its last value while ``cfg_ack`` is low. The round trip
+``cfg_rdata`` holds its last value while ``cfg_ack`` is low, except across a
+control reset, after which it is undefined until the next read. The round trip
 takes two synchronisers each way, about 4 ``cfg_clk`` cycles plus 6 ``clk``
 cycles.
 
@@ -340,7 +342,9 @@ Addresses not listed read 0 and ignore writes. Bits not listed read 0.
      - 0x0
      - Counts second grants. Wraps at 2^32. A write clears it.
 
-Addresses 0x02 to 0x0F are kept free for later control registers.
+Addresses 0x02 to 0x0F are kept free for later control registers. A counter
+read returns every event up to two ``clk`` cycles before the read is performed
+in the core, and may include later ones.
 
 Resets
 ------

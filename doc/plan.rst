@@ -159,8 +159,10 @@ For each bank ``b``, in the cycle after the collector state is registered:
 * Macro pins: in slice ``s``, bank ``b``'s read enable is high when ``s`` is in
   the first or second winner's slice mask, and its address is
   ``8 * warp + register / 4`` of the winner that owns slice ``s``.
-* Counters: a bank with a requesting collector left without a grant counts a
-  conflict. Every grant counts in ``GRANTS``, every second grant in ``PACKED``.
+* Counters: a bank counts a conflict in a cycle that leaves at least one
+  waiting read of that bank ungranted, whether it belongs to a collector that
+  got no grant or to one whose other operand in the bank was granted. Every
+  grant counts in ``GRANTS``, every second grant in ``PACKED``.
 
 Slice interface
 ---------------
