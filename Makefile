@@ -16,4 +16,25 @@ runs/pcrf_slice_%.png: build/pcrf_slice/%.def scripts/layout_picture.tcl
 	DEF=$< PNG=$@ FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init -threads $(THREADS) scripts/layout_picture.tcl
 
-.PHONY: all
+# floorplan and scan targets
+# The checks read the placed DEFs as they stand and build nothing, so a
+# missing DEF fails its check instead of starting the layout.
+CHECK_SLICE_DEF ?= build/pcrf_slice/3_place.def
+CHECK_TOP_DEF ?= build/pcrf_top/3_place.def
+CHECK_SLICE_LEF ?= $(firstword $(wildcard build/pcrf_slice/views/pcrf_slice.lef) build/pcrf_top/slice/pcrf_slice.lef)
+CHECK_RUN := FLOW_HOME=$(FLOW_HOME) openroad -no_splash -exit -no_init -threads $(THREADS) scripts/check_targets.tcl
+
+check-targets:
+	status=0; \
+	$(MAKE) --no-print-directory check-targets-slice || status=1; \
+	$(MAKE) --no-print-directory check-targets-top || status=1; \
+	exit $$status
+
+check-targets-slice:
+	LEVEL=slice DEF=$(CHECK_SLICE_DEF) CONFIG=flow/slice/config.mk $(CHECK_RUN)
+
+check-targets-top:
+	LEVEL=top DEF=$(CHECK_TOP_DEF) CONFIG=flow/top/config.mk \
+	  SLICE_LEF=$(CHECK_SLICE_LEF) SLICE_DEF=$(CHECK_SLICE_DEF) $(CHECK_RUN)
+
+.PHONY: all check-targets check-targets-slice check-targets-top
