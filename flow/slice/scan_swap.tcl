@@ -7,7 +7,7 @@ set db [ord::get_db]
 set scan_enable [[$block findBTerm scan_en] getNet]
 
 # instances that stay plain flops, as glob patterns; a caller such as the
-# top sets ::scan_keep_plain for its reset synchronisers
+# top sets ::scan_keep_plain for its synchronisers
 set keep_plain {}
 if {[info exists ::scan_keep_plain]} {
   set keep_plain $::scan_keep_plain

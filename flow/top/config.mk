@@ -1,0 +1,79 @@
+TOP_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(TOP_DIR)/../..)
+
+export DESIGN_NAME = pcrf_top
+export DESIGN_NICKNAME = pcrf_top
+export PLATFORM = asap7
+
+export VERILOG_FILES = $(wildcard $(PROJECT_DIR)/rtl/*.sv)
+export SDC_FILE = $(PROJECT_DIR)/flow/constraints/pcrf_top.sdc
+
+# slice views
+# The slice's own views are used once its abstract exists. Until then
+# provisional ones stand in: an abstract of its floorplan and timing views
+# of its placement.
+SLICE_VIEWS := $(PROJECT_DIR)/build/pcrf_slice/views
+PROVISIONAL_VIEWS := $(PROJECT_DIR)/build/pcrf_top/slice
+ifneq ($(wildcard $(SLICE_VIEWS)/pcrf_slice.lef),)
+  export SLICE_LEF = $(SLICE_VIEWS)/pcrf_slice.lef
+  export SLICE_SLOW_LIB = $(SLICE_VIEWS)/pcrf_slice_slow.lib
+  export SLICE_FAST_LIB = $(SLICE_VIEWS)/pcrf_slice_fast.lib
+else
+  export SLICE_LEF = $(PROVISIONAL_VIEWS)/pcrf_slice.lef
+  export SLICE_SLOW_LIB = $(PROVISIONAL_VIEWS)/pcrf_slice_slow.lib
+  export SLICE_FAST_LIB = $(PROVISIONAL_VIEWS)/pcrf_slice_fast.lib
+endif
+
+# libraries
+export ASAP7_USE_VT = RVT LVT SLVT
+export ADDITIONAL_LEFS = $(SLICE_LEF)
+
+# corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_SLOW_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_FAST_LIB)
+
+# cells kept out
+# Flops are swapped to SDFH after the floorplan, and flops with a Q pin have
+# no scan twin. The platform assigns this list itself, hence the
+# override.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* \
+                                 DFFHQx4* DFFLQx4* DFFASRHQNx1*
+
+# outline
+# The bands set the width, as the plan derives it: 20 um west (371 sites),
+# one slice (90.018 um) and 32 um east. The height is twice the width,
+# 1,052 rows, above the 1,019 rows that the slice column needs at least.
+export DIE_AREA = 0 0 142.02 284.04
+export CORE_AREA = 0 0 142.02 284.04
+export WEST_BAND_SITES = 371
+
+# floorplan hooks
+export POST_FLOORPLAN_TCL = $(TOP_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_DIR)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(TOP_DIR)/regions.tcl
+export TAPCELL_TCL = $(TOP_DIR)/tapcell.tcl
+export PDN_TCL = $(TOP_DIR)/pdn.tcl
+export POST_PDN_TCL = $(TOP_DIR)/pins.tcl
+export SCAN_SCRIPT_DIR = $(PROJECT_DIR)/flow/slice
+export REMOVE_ABC_BUFFERS = 1
+
+# The slices are placed by script. A halo around them would keep cells out
+# of the channel.
+export MACRO_PLACE_HALO = 0 0
+
+# placement
+export PLACE_DENSITY = 0.55
+export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/scan_stitch.tcl
+
+# signals up to M7; M8 and M9 carry the grid
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# the platform gives M8 and M9 no resistance, which the drop analysis needs
+export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/layer_rc.tcl
+
+# timing repair
+export HOLD_SLACK_MARGIN = 20
+export SETUP_SLACK_MARGIN = 0
+export TNS_END_PERCENT = 100

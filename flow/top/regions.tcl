@@ -1,0 +1,130 @@
+# regions of the bands
+# The collector control and the request queue keep to the west band at mid
+# height, level with the channel and the clock pin, so that the arbiter's
+# lines reach the north and south slices alike. The bundle metadata
+# register stands at the east end of the channel, where the cycle-5
+# crossing ends and the offset fans out along the east band in cycle 6.
+# The placer keeps all other cells out of a region, so each region holds
+# the logic of its registers too.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+set column [[$block findInst u_slice0] getBBox]
+set west_edge [$column xMin]
+set east_edge [$column xMax]
+
+proc micron {value} {
+  upvar dbu dbu
+  return [expr {round($value * $dbu)}]
+}
+
+proc region {name box members} {
+  upvar block block
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region {*}$box
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $members {
+    $group addInst $inst
+  }
+  return [llength $members]
+}
+
+proc matching {patterns} {
+  upvar block block
+  set found {}
+  foreach inst [$block getInsts] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        lappend found $inst
+        break
+      }
+    }
+  }
+  return $found
+}
+
+# collector control and arbiter
+# The registers of the collector control and the request queue, with the
+# logic that feeds them, the slices' read, operand and dispatch pins and
+# the bundle metadata register. The region leaves 4 um along the west edge
+# to the result registers and pin buffers of the middle lanes, and 3 um
+# before the slices to the buffers of the slice pins.
+proc data_inputs {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ni {CLK SE SI}} {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+
+proc fan_in {sinks} {
+  set cone [dict create]
+  while {[llength $sinks]} {
+    set sinks [lassign $sinks iterm]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} continue
+      set inst [$driver getInst]
+      set master [$inst getMaster]
+      if {[dict exists $cone $inst] || [$master isBlock]} continue
+      if {[regexp {^(SDF|DFF|ICG)} [$master getName]]} continue
+      dict set cone $inst 1
+      lappend sinks {*}[data_inputs $inst]
+    }
+  }
+  return [dict keys $cone]
+}
+
+set registers [matching {u_collectors.* u_queue.*}]
+set sinks {}
+foreach inst [concat $registers [matching {u_bundle_out.dispatch_*}]] {
+  lappend sinks {*}[data_inputs $inst]
+}
+foreach inst [matching {u_slice*}] {
+  foreach iterm [$inst getITerms] {
+    if {[regexp {^(rd_|op_|disp_)} [[$iterm getMTerm] getName]]} {
+      lappend sinks $iterm
+    }
+  }
+}
+set count [region collectors \
+  [list [micron 4.0] [expr {$middle - [micron 55]}] [expr {$west_edge - [micron 3]}] \
+    [expr {$middle + [micron 55]}]] \
+  [concat $registers [fan_in $sinks]]]
+puts "region collectors: $count cells"
+
+set count [region bundle_metadata \
+  [list $east_edge [expr {$middle - [micron 10]}] [expr {$east_edge + [micron 12]}] \
+    [expr {$middle + [micron 10]}]] \
+  [matching {u_bundle_out.dispatch_* u_bundle_out.bundle_valid_q* u_bundle_out.bundle_tag_q*}]]
+puts "region bundle_metadata: $count cells"
+
+# the core reset synchroniser beside rst_n, in the middle of the west edge
+set count [region reset_sync \
+  [list [$core xMin] [expr {$middle - [micron 4]}] [expr {[$core xMin] + [micron 3]}] \
+    [expr {$middle + [micron 4]}]] \
+  [matching {u_rst_sync.*}]]
+puts "region reset_sync: $count cells"
+
+# channel
+# Only the buffers of the signals that cross in the channel may stand in
+# it; logic placed there would draw wires across the slices.
+set channel_bottom [[[$block findInst u_slice4] getBBox] yMax]
+set channel_top [[[$block findInst u_slice3] getBBox] yMin]
+set channel [odb::dbBlockage_create $block $west_edge $channel_bottom $east_edge $channel_top]
+$channel setSoft
+
+# room for the late change
+# About 1,500 cells of age counters and a threshold register join the
+# collector control later. A placement blockage of 8.5 by 45 um in its
+# region, beside the arbiter, keeps 380 um2 free for them, room for 230 um2
+# of cells at 60% density. It is removed with the change; the outline, pins
+# and slices stay.
+odb::dbBlockage_create $block [micron 4.5] [expr {$middle - [micron 22.5]}] \
+  [micron 13.0] [expr {$middle + [micron 22.5]}]
+puts "late change room: 8.5 x 45 um at mid height"
