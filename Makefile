@@ -38,3 +38,32 @@ check-targets-top:
 	  SLICE_LEF=$(CHECK_SLICE_LEF) SLICE_DEF=$(CHECK_SLICE_DEF) $(CHECK_RUN)
 
 .PHONY: all check-targets check-targets-slice check-targets-top
+
+# continuous integration
+# The test command. Every sign-off run has a folder of its own, because a
+# run empties its folder first.
+CI_OUT := build/signoff/ci
+CI_SIGNOFF := signoff run -j $(THREADS)
+
+ci: ci-function ci-flow ci-early ci-layout check-targets
+	@echo "ci: every stage passed"
+
+ci-function:
+	$(CI_SIGNOFF) signoff/pcrf_top.toml --only lock,design,bench --out $(CI_OUT)/pcrf_top-function
+	$(CI_SIGNOFF) signoff/pcrf_slice.toml --only lock,design --out $(CI_OUT)/pcrf_slice-function
+
+# the slice as far as its views, the top as far as it reaches
+ci-flow:
+	$(MAKE) --no-print-directory final-slice views-slice
+	$(MAKE) --no-print-directory place-top grt-top
+
+ci-early: ci-flow
+	$(CI_SIGNOFF) signoff/pcrf_slice.toml --early build/pcrf_slice/3_place.def --out $(CI_OUT)/pcrf_slice-early
+	$(CI_SIGNOFF) signoff/pcrf_top.toml --early build/pcrf_top/3_place.def --out $(CI_OUT)/pcrf_top-early
+
+# legal placement, macros, supplies, routes and slack of what the flow built
+ci-layout: ci-flow
+	$(CI_SIGNOFF) signoff/pcrf_slice.toml --only placement,macros,grid,routing,slack --out $(CI_OUT)/pcrf_slice-layout
+	$(CI_SIGNOFF) signoff/pcrf_top.toml -D layout=3_place --only placement,macros,grid --out $(CI_OUT)/pcrf_top-layout
+
+.PHONY: ci ci-function ci-flow ci-early ci-layout

@@ -1,9 +1,13 @@
 include = "signoff/pcrf_slice.limits.toml"
 design = "designs/pcrf_slice.json"
 
+# the layout judged: the final one, or a placed stage while the flow is short of it
+[vars]
+layout = "final/final"
+
 [files]
 synth = "build/pcrf_slice/synth/synth.v"
-def = "build/pcrf_slice/final/final.def"
+def = "build/pcrf_slice/$layout.def"
 gds = "build/pcrf_slice/final/final.gds"
 
 [[macro]]

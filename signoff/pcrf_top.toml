@@ -2,9 +2,13 @@ include = "signoff/pcrf_top.limits.toml"
 design = "designs/pcrf_top.json"
 patience = 3
 
+# the layout judged: the final one, or a placed stage while the flow is short of it
+[vars]
+layout = "final/final"
+
 [files]
 synth = "build/pcrf_top/synth/synth.v"
-def = "build/pcrf_top/final/final.def"
+def = "build/pcrf_top/$layout.def"
 gds = "build/pcrf_top/final/final.gds"
 
 [[macro]]
