@@ -11,7 +11,6 @@ module pcrf_arbiter #(
   output logic [4*NUM_COLLECTORS-1:0]              grant,
   output logic [31:0]                              rd_en,
   output logic [223:0]                             rd_addr,
-  output logic [3:0]                               conflict,
   output logic [3:0]                               grant_first,
   output logic [3:0]                               grant_second
 );
@@ -98,7 +97,6 @@ module pcrf_arbiter #(
   // counter pulses
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      conflict[b] = |(requesting[b] & ~grant[N*b +: N]);
       grant_first[b] = |requesting[b];
       grant_second[b] = |second[b];
     end

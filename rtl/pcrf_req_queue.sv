@@ -15,7 +15,9 @@ module pcrf_req_queue (
   input  logic                              pop_held,
   input  logic                              pop_released,
   output logic                              head_valid,
+  output logic                              head_present,
   output logic [3:0]                        head_warp,
+  output logic [3:0]                        head_match_warp,
   output logic [4:0]                        head_src0,
   output logic [4:0]                        head_src1,
   output logic [4:0]                        head_src2,
@@ -30,18 +32,22 @@ module pcrf_req_queue (
   logic [2:0]       offset;
   logic [WIDTH-1:0] incoming;
   logic             head_valid_q;
+  logic             present_q;
   logic             ready_q;
   logic             tail_valid;
-  logic             head_valid_held;
-  logic             head_valid_released;
-  logic             ready_held;
-  logic             ready_released;
   logic             head_load;
   logic             tail_load;
   logic             head_clk;
   logic             tail_clk;
   logic [WIDTH-1:0] head_q;
+  logic [3:0]       match_warp_q;
   logic [WIDTH-1:0] tail_q;
+
+  // both choices of out_free, kept apart so that synthesis leaves it in the last gates
+  (* keep *) logic head_valid_held;
+  (* keep *) logic head_valid_released;
+  (* keep *) logic ready_held;
+  (* keep *) logic ready_released;
 
   // the tail entry is valid exactly when the queue is full
   assign tail_valid = !ready_q;
@@ -57,15 +63,19 @@ module pcrf_req_queue (
   assign ready_held = pop_held | (ready_q & !(head_valid_q & req_valid));
   assign ready_released = pop_released | (ready_q & !(head_valid_q & req_valid));
 
+  // present_q copies head_valid_q for the collectors' bookkeeping of free ones, to share the load
   always_ff @(posedge clk) begin
     if (reset) begin
       head_valid_q <= 1'b0;
+      present_q <= 1'b0;
       ready_q <= 1'b1;
     end else if (out_free) begin
       head_valid_q <= head_valid_released;
+      present_q <= head_valid_released;
       ready_q <= ready_released;
     end else begin
       head_valid_q <= head_valid_held;
+      present_q <= head_valid_held;
       ready_q <= ready_held;
     end
   end
@@ -88,8 +98,10 @@ module pcrf_req_queue (
     .gated_clk   (tail_clk)
   );
 
+  // a copy of the head's warp for the collectors' comparisons, so that the copy loads nothing else
   always_ff @(posedge head_clk) begin
     head_q <= tail_valid ? tail_q : incoming;
+    match_warp_q <= tail_valid ? tail_q[3:0] : req_warp;
   end
 
   always_ff @(posedge tail_clk) begin
@@ -97,6 +109,8 @@ module pcrf_req_queue (
   end
 
   assign head_valid = head_valid_q;
+  assign head_present = present_q;
+  assign head_match_warp = match_warp_q;
   assign {head_offset, head_tag, head_mask, head_src2, head_src1, head_src0, head_warp} = head_q;
 
 endmodule

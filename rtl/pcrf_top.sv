@@ -57,7 +57,9 @@ module pcrf_top (
   logic        pop_held;
   logic        pop_released;
   logic        head_valid;
+  logic        head_present;
   logic [3:0]  head_warp;
+  logic [3:0]  head_match_warp;
   logic [4:0]  head_src0;
   logic [4:0]  head_src1;
   logic [4:0]  head_src2;
@@ -143,29 +145,31 @@ module pcrf_top (
 
   // requests
   pcrf_req_queue u_queue (
-    .clk          (clk),
-    .reset        (reset),
-    .scan_en      (scan_en),
-    .req_valid    (req_valid),
-    .req_ready    (req_ready),
-    .req_warp     (req_warp),
-    .req_src0     (req_src0),
-    .req_src1     (req_src1),
-    .req_src2     (req_src2),
-    .req_mask     (req_mask),
-    .req_tag      (req_tag),
-    .offsets      (offsets),
-    .out_free     (out_free),
-    .pop_held     (pop_held),
-    .pop_released (pop_released),
-    .head_valid   (head_valid),
-    .head_warp    (head_warp),
-    .head_src0    (head_src0),
-    .head_src1    (head_src1),
-    .head_src2    (head_src2),
-    .head_mask    (head_mask),
-    .head_tag     (head_tag),
-    .head_offset  (head_offset)
+    .clk             (clk),
+    .reset           (reset),
+    .scan_en         (scan_en),
+    .req_valid       (req_valid),
+    .req_ready       (req_ready),
+    .req_warp        (req_warp),
+    .req_src0        (req_src0),
+    .req_src1        (req_src1),
+    .req_src2        (req_src2),
+    .req_mask        (req_mask),
+    .req_tag         (req_tag),
+    .offsets         (offsets),
+    .out_free        (out_free),
+    .pop_held        (pop_held),
+    .pop_released    (pop_released),
+    .head_valid      (head_valid),
+    .head_present    (head_present),
+    .head_warp       (head_warp),
+    .head_match_warp (head_match_warp),
+    .head_src0       (head_src0),
+    .head_src1       (head_src1),
+    .head_src2       (head_src2),
+    .head_mask       (head_mask),
+    .head_tag        (head_tag),
+    .head_offset     (head_offset)
   );
 
   pcrf_collector_ctrl u_collectors (
@@ -173,7 +177,9 @@ module pcrf_top (
     .reset           (reset),
     .scan_en         (scan_en),
     .head_valid      (head_valid),
+    .head_present    (head_present),
     .head_warp       (head_warp),
+    .head_match_warp (head_match_warp),
     .head_src0       (head_src0),
     .head_src1       (head_src1),
     .head_src2       (head_src2),
@@ -196,7 +202,8 @@ module pcrf_top (
     .disp_load       (disp_load),
     .disp_tag        (disp_tag),
     .disp_mask       (disp_mask),
-    .disp_offset     (disp_offset)
+    .disp_offset     (disp_offset),
+    .conflict        (conflict)
   );
 
   pcrf_arbiter u_arbiter (
@@ -210,7 +217,6 @@ module pcrf_top (
     .grant           (grant),
     .rd_en           (rd_en),
     .rd_addr         (rd_addr),
-    .conflict        (conflict),
     .grant_first     (grant_first),
     .grant_second    (grant_second)
   );
