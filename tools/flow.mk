@@ -41,7 +41,8 @@ $(SLICE_RESULTS)/1_synth.odb: build/pcrf_slice/synth/synth.v $(pcrf_slice_SDC)
 $(SLICE_RESULTS)/2_floorplan.odb: $(SLICE_RESULTS)/1_synth.odb $(SLICE_FLOORPLAN_SCRIPTS)
 	$(SLICE_FLOW) do-floorplan
 
-$(SLICE_RESULTS)/3_place.odb: $(SLICE_RESULTS)/2_floorplan.odb flow/slice/scan_stitch.tcl
+$(SLICE_RESULTS)/3_place.odb: $(SLICE_RESULTS)/2_floorplan.odb \
+  $(addprefix flow/slice/,regions.tcl scan_stitch.tcl release_regions.tcl)
 	$(SLICE_FLOW) do-place
 
 $(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_place.odb flow/slice/cts_setup.tcl flow/slice/cts_repair.tcl

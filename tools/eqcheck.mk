@@ -1,0 +1,45 @@
+# equivalence, routed slice against its RTL
+# eqcheck refuses paths through a link and inputs in its working folder, so
+# it runs in the real folder behind build/ with the inputs one folder below.
+# Scan is held off and scan_out, which the RTL ties low, is taken off both
+# designs.
+EQUIV_SLICE := build/pcrf_slice/equiv
+EQUIV_SLICE_NETLIST := build/pcrf_slice/orfs/results/asap7/pcrf_slice/base/6_final.v
+EQUIV_SLICE_RTL := rtl/pcrf_pkg.sv rtl/pcrf_clock_gate.sv rtl/pcrf_sram_128x64.sv rtl/pcrf_slice.sv
+EQUIV_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+EQUIV_LIBS := $(foreach vt,RVT LVT SLVT,$(addprefix $(EQUIV_LIB_DIR)/asap7sc7p5t_,\
+  SEQ_$(vt)_SS_nldm_220123.lib INVBUF_$(vt)_SS_nldm_220122.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  AO_$(vt)_SS_nldm_211120.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz)) \
+  $(EQUIV_LIB_DIR)/fakeregfile_128x64.lib
+EQUIV_THREADS ?= $(THREADS)
+
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+equiv-slice: $(EQUIV_SLICE_NETLIST) $(EQUIV_SLICE_RTL) tools/drop_outputs.py
+	rm -rf $(EQUIV_SLICE)
+	mkdir -p $(EQUIV_SLICE)/in
+	TMPDIR=/tmp gatesyn ref --top pcrf_slice $(addprefix --lib ,$(EQUIV_LIBS)) \
+	  --blackbox fakeregfile_128x64 --remove-port scan_out \
+	  --findings $(EQUIV_SLICE)/findings.txt -o $(EQUIV_SLICE)/in/ref.v $(EQUIV_SLICE_RTL)
+	python3 tools/drop_outputs.py $(EQUIV_SLICE_NETLIST) $(EQUIV_SLICE)/in/net.v scan_out
+	( echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: 'pcrf_slice'"; \
+	  echo "verilog_design2_top: 'pcrf_slice'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(EQUIV_LIBS),'$(lib)'))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk']"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "threads: $(EQUIV_THREADS)"; \
+	  echo "budget_wall_s: 1800"; \
+	  echo "report_json: report.json"; \
+	  echo "log_file: eqcheck.log" ) > $(EQUIV_SLICE)/job.yaml
+	cd $$(realpath $(EQUIV_SLICE)) && /usr/bin/time -f "eqcheck: %e s, %M KB" eqcheck --config job.yaml \
+	  2>&1 | tee run.log
+
+.PHONY: equiv-slice
