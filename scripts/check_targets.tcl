@@ -478,9 +478,11 @@ if {$level eq "slice"} {
   set config_die [config_box DIE_AREA]
   set config_height [expr {[lindex $config_die 3] - [lindex $config_die 1]}]
   set figure "[um $die_width] x [um $die_height] um, $row_count rows"
-  set passed [expr {$die_height == $wanted && $config_height == $wanted && $row_count == 125}]
+  set inset [expr {[lindex $row_box 1] - [$die yMin]}]
+  set passed [expr {$die_height == $wanted && $config_height == $wanted && $row_count == 123 &&
+                    $inset == $row_height}]
   if {!$passed} {
-    append figure ", wanted 125 rows ([um $wanted] um) in the DEF and the flow settings"
+    append figure ", wanted a die of 125 rows ([um $wanted] um) in the DEF and the flow settings, with 123 rows one row in from its bottom and top"
   }
   report outline $passed $figure
 } else {

@@ -66,6 +66,13 @@ name = ["scan_out*"]
 modes = ["func"]
 output_ns = [0.0, 0.60]
 
+# shift: the read port keeps the top's 60 ps, as in the functional mode,
+# because the same top register and arbiter drive it
+[[timing.port]]
+name = ["rd_*"]
+modes = ["shift"]
+input_ns = [0.06, 4.0]
+
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]

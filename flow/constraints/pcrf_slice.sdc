@@ -78,6 +78,11 @@ if {$mode eq "shift"} {
   set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
   set_output_delay {*}$outside -max 4000 [all_outputs]
   set_output_delay {*}$outside -min 0 [all_outputs]
+
+  # In shift too the read port is driven by the top's register and arbiter,
+  # which are credited with the same 60 ps. A credit of 0 would need hold
+  # buffers at the macro read pins, where functional setup leaves no room.
+  set_input_delay {*}$outside -min 60 $read_ports
 } else {
   # read port, sampled by the macros at edge 2
   # The grant is computed in cycle 2 from the collector state registered at
@@ -135,4 +140,11 @@ if {$mode eq "shift"} {
   # scan outputs, through the top to its own scan ports (475 ps)
   set_output_delay {*}$outside -max 600 $scan_outputs
   set_output_delay {*}$outside -min 0 $scan_outputs
+
+  # The layout repairs hold for shift as well, where only the read port
+  # keeps a credit, so the others are repaired against none.
+  if {$mode eq "flow"} {
+    set_input_delay {*}$outside -min 0 \
+      [concat $write_ports $operand_ports $select_ports $load_ports $scan_inputs]
+  }
 }

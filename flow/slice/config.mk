@@ -35,10 +35,12 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* \
 
 # floorplan
 # One macro row tall (125 rows of 0.27 um). The width holds four macros,
-# two channels and the collectors at about 58% of the free area after the
-# scan swap.
-export DIE_AREA = 0 0 90.018 33.75
-export CORE_AREA = 0 0 90.018 33.75
+# two channels and the collectors, with the rows 60% full after placement
+# (1,346 um2 of cells at 8 collectors). The core leaves the bottom and top
+# rows of the die empty, so that the edge rails and the vias on them stay
+# inside the outline.
+export DIE_AREA = 0 0 106.434 33.75
+export CORE_AREA = 0 0.27 106.434 33.48
 export MACRO_PLACEMENT_TCL = $(SLICE_DIR)/macros.tcl
 export TAPCELL_TCL = $(SLICE_DIR)/tapcell.tcl
 export PDN_TCL = $(SLICE_DIR)/pdn.tcl
@@ -50,9 +52,15 @@ export POST_PDN_TCL = $(SLICE_DIR)/pins.tcl
 export REMOVE_ABC_BUFFERS = 1
 
 # placement
-# the rows are 63% full once the ports are buffered
+# The regions hook buffers the ports itself. Timing-driven placement would
+# drop those buffers, and the buffers that it adds belong to no region and
+# are pushed out into the channels, so setup is repaired after the tree.
 export PLACE_DENSITY = 0.66
+export PRE_GLOBAL_PLACE_TCL = $(SLICE_DIR)/regions.tcl
+export DONT_BUFFER_PORTS = 1
+export GPL_TIMING_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(SLICE_DIR)/scan_stitch.tcl
+export PRE_RESIZE_TCL = $(SLICE_DIR)/release_regions.tcl
 
 # clock tree
 export PRE_CTS_TCL = $(SLICE_DIR)/cts_setup.tcl

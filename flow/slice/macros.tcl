@@ -24,9 +24,15 @@ set placements [list \
   2 [expr {2 * $macro_width + $channel_width}] MY \
   3 [expr {3 * $macro_width + 2 * $channel_width}] R0]
 
+# The macros span the die's height, and the rows leave one row free at the
+# bottom and the top, so the macros reach past the core. place_macro keeps
+# a macro inside the core, hence the placement by odb.
+set dbu [$block getDbUnitsPerMicron]
 foreach {bank x orientation} $placements {
   set inst [dict get $banks $bank]
-  place_macro -macro_name [$inst getName] -location [list $x 0.0] -orientation $orientation
+  $inst setOrient $orientation
+  $inst setLocation [expr {round($x * $dbu)}] 0
+  $inst setPlacementStatus FIRM
 }
 
 # pin edges

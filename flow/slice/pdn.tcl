@@ -41,12 +41,14 @@ set m5_offset [expr {fmod($channel_a - $pair_half, $m5_pitch)}]
 # Six pairs across the slice's height; they are the slice's supply pins,
 # and the top drops onto them from its own grid. No via of this grid lies
 # above M6, so the cut pitches that the kit's M6 to M7 and M8 to M9 vias
-# need are set in the top's grid.
+# need are set in the top's grid. The pairs are spaced over the die, and
+# the offset counts from the core, which starts one row up.
 set m6_width 0.288
 set m6_spacing 0.096
-set core_height [expr {[[$block getCoreArea] dy] / $dbu}]
-set m6_pitch [expr {$core_height / 6}]
-set m6_offset [expr {$m6_pitch / 2 - $m6_width - $m6_spacing / 2}]
+set die_height [expr {[[$block getDieArea] dy] / $dbu}]
+set core_bottom [expr {[[$block getCoreArea] yMin] / $dbu}]
+set m6_pitch [expr {$die_height / 6}]
+set m6_offset [expr {$m6_pitch / 2 - $m6_width - $m6_spacing / 2 - $core_bottom}]
 
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins

@@ -80,8 +80,10 @@ proc place_group {pins x low high} {
 # west edge, windows by the macro pins' heights
 # The bottom band carries the read data east over the macros on M6, so it
 # takes only the first chain's scan ports. Write data and addresses face
-# their macro pins. The collector controls go to the top band, where the
-# macros' mask pins share two nets and leave M6 nearly free.
+# their macro pins, and the addresses reach 1.6 um past them: packed on
+# every free track, their vias broke the cut spacing where they drop to M5.
+# The collector controls go to the top band, where the macros' mask pins
+# share two nets and leave M6 nearly free.
 set write_low [lrange [bus_bits $block wr_data] 0 31]
 set write_high [lrange [bus_bits $block wr_data] 32 63]
 set addresses [concat [bus_bits $block rd_addr] [bus_bits $block wr_addr]]
@@ -94,8 +96,8 @@ place_group {scan_in[0] scan_out[0]} 0.0 4.0 5.0
 place_group $write_low 0.0 9.4 14.0
 place_group {clk} 0.0 14.0 14.6
 place_group $write_high 0.0 14.6 19.0
-place_group $addresses 0.0 19.0 22.4
-place_group $upper_controls 0.0 22.4 33.75
+place_group $addresses 0.0 19.0 23.0
+place_group $upper_controls 0.0 23.0 33.75
 
 # east edge
 place_group [bus_bits $block out_data] $die_width 0.0 33.75

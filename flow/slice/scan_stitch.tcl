@@ -29,7 +29,7 @@ proc input_net {block port} {
   return $net
 }
 
-# hands an output port, or its output buffer, to the chain's last net
+# drives an output port from the chain's last net through a buffer
 proc drive_output {block port net} {
   set bterm [$block findBTerm $port]
   set old_net [$bterm getNet]
@@ -45,10 +45,25 @@ proc drive_output {block port net} {
     set buffer_input [[$driver getInst] findITerm A]
     $buffer_input disconnect
     $buffer_input connect $net
-  } else {
-    $bterm disconnect
-    $bterm connect $net
+    return
   }
+
+  # A port that the netlist ties off has no buffer yet: one is added beside
+  # the chain's last flop.
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+  set name "[regsub -all {\W} $port _]buffer"
+  set buffer [odb::dbInst_create $block $master $name]
+  set output_net [odb::dbNet_create $block "${name}_out"]
+  $bterm disconnect
+  $bterm connect $output_net
+  [$buffer findITerm Y] connect $output_net
+  [$buffer findITerm A] connect $net
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      $buffer setLocation {*}[[$iterm getInst] getLocation]
+    }
+  }
+  $buffer setPlacementStatus PLACED
 }
 
 # scan flops
