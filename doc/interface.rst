@@ -212,8 +212,30 @@ Throughput
 ~~~~~~~~~~
 
 With ``NUM_COLLECTORS`` collectors and no bank conflicts the block sustains
-``min(1, NUM_COLLECTORS/4)`` bundles per cycle. The throughput figures for the sustained workload are in the
-design plan.
+``min(1, NUM_COLLECTORS/4)`` bundles per cycle. The throughput figures for the
+sustained workload are in the design plan.
+
+Arbitration
+~~~~~~~~~~~
+
+The order of grants changes only timing and the counters, never data, but it
+is fixed so that the rate can be predicted. Requests are served in age order,
+the oldest being the one accepted first. In each cycle and for each bank:
+
+* The oldest request with a read waiting in that bank is granted it.
+* With ``PACK_EN`` set, the oldest other request with a read waiting in that
+  bank whose read slices share none with the first one's is granted too. A
+  request's read slices are the physical slices of its lane pairs with an
+  active lane.
+* A request with two reads waiting in one bank gets the read of its lowest
+  numbered source first. Every source of the request that names the granted
+  register is served by the same read.
+* The bundle of the oldest request whose reads have all landed, and that has
+  no older request of its own warp, is offered first.
+
+A read granted in the cycle after edge ``k`` is sampled by the macros at edge
+``k+1``, and its request's bundle can be offered from edge ``k+5`` at the
+earliest.
 
 Ordering rules
 --------------
