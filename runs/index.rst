@@ -1,0 +1,51 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Slack is at the slow
+corner for setup and at the fast corner for hold, in ps. Overflow is the global
+router's total over capacity, in tracks. The record of each run is beside this
+table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Commit
+     - Level, N
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - Router DRC
+     - Area (um2)
+   * - ``first-synthesis-and-slice-layout``
+     - c6b6766
+     - slice, 6
+     - detailed route, extracted
+     - +15.1
+     - 0
+     - +6.7
+     - 23% of gcells over, closed in detailed route
+     - 0
+     - 3,038 (core), 2,324 cells and macros
+   * - ``top-floorplan-and-placement``
+     - 0d8990f
+     - top, 6
+     - placement, trial global route
+     - -29.7 (+22.1 functional mode)
+     - -60.0
+     - +2.0 (ideal clocks)
+     - 34,352
+     - not routed
+     - 40,339 (core)
+   * - ``slice-n8-layout-and-signoff``
+     - ddbc8e6
+     - slice, 8
+     - sign-off, SIGNOFF PASS
+     - +21.2
+     - 0
+     - +10.2
+     - 10.9% of gcells over, closed in detailed route
+     - 0
+     - 3,592 (die)
