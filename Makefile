@@ -49,7 +49,7 @@ ci: ci-function ci-flow ci-early ci-layout check-targets
 	@echo "ci: every stage passed"
 
 ci-function:
-	$(CI_SIGNOFF) signoff/pcrf_top.toml --only lock,design,bench --out $(CI_OUT)/pcrf_top-function
+	$(CI_SIGNOFF) signoff/pcrf_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/pcrf_top-function
 	$(CI_SIGNOFF) signoff/pcrf_slice.toml --only lock,design --out $(CI_OUT)/pcrf_slice-function
 
 # the slice as far as its views, the top as far as it reaches
