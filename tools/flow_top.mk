@@ -1,7 +1,7 @@
 # layout, top
 # The stock flow runs stage by stage with laypnr in place of OpenROAD, as
 # for the slice. Each stage restarts from the database of the one before.
-TOP_THREADS ?= 4
+TOP_THREADS ?= 8
 TOP_WORK := $(abspath build/pcrf_top/orfs)
 TOP_RESULTS := $(TOP_WORK)/results/asap7/pcrf_top/base
 TOP_CONFIG := $(abspath flow/top/config.mk)
@@ -57,11 +57,17 @@ $(TOP_SLICE)/pcrf_slice_%.lib: flow/top/slice_timing.tcl $(TOP_SLICE)/pcrf_slice
 top-slice-views: $(TOP_SLICE_VIEWS)
 
 # stages
+# laypnr's repairs buffer nets over and into hardened blocks against
+# crosstalk, which no limit of the sign-off asks for; over the slice column
+# that took 16,000 buffers at global route and overflowed the west band.
+# The setting is kept in the database and holds for every later stage.
 $(TOP_RESULTS)/1_synth.odb: build/pcrf_top/synth/synth.v $(pcrf_top_SDC) $(TOP_SLICE_VIEWS)
 	mkdir -p $(@D)
 	cp build/pcrf_top/synth/synth.v $(@D)/1_2_yosys.v
 	cp $(pcrf_top_SDC) $(@D)/1_2_yosys.sdc
 	$(TOP_FLOW) do-1_synth
+	echo "read_db $@; set_signoff_parts -noise_cures 0; write_db $@" > $(@D)/1_parts.tcl
+	$(TOP_RUN) $(@D)/1_parts.tcl > $(@D)/1_parts.log 2>&1
 
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_SCRIPTS)
 	$(TOP_FLOW) do-floorplan
@@ -88,6 +94,7 @@ build/pcrf_top/reports/%_timing.txt: $(TOP_RESULTS)/$$*.odb flow/top/report_timi
 	FLOW_HOME=$(FLOW_HOME) STAGE_DB=$< STAGE_SDC=$(TOP_RESULTS)/$*.sdc \
 	  SLOW_LIBRARIES="$(strip $(call corner_libs,SS) $(filter %slow.lib,$(TOP_SLICE_VIEWS)))" \
 	  FAST_LIBRARIES="$(strip $(call corner_libs,FF) $(filter %fast.lib,$(TOP_SLICE_VIEWS)))" \
+	  STAGE_SPEF=$(wildcard $(TOP_RESULTS)/$*.spef) \
 	  PATH_CAUSES=$(abspath tools/path_causes.tcl) $(TOP_RUN) flow/top/report_timing.tcl > $@ 2>&1
 
 # the functional mode alone, with scan_en held low as at sign-off
@@ -97,17 +104,47 @@ build/pcrf_top/reports/%_timing_func.txt: $(TOP_RESULTS)/$$*.odb flow/top/report
 	FLOW_HOME=$(FLOW_HOME) STAGE_DB=$< STAGE_SDC=$(abspath $(pcrf_top_SDC)) SIGNOFF_MODE=func \
 	  SLOW_LIBRARIES="$(strip $(call corner_libs,SS) $(filter %slow.lib,$(TOP_SLICE_VIEWS)))" \
 	  FAST_LIBRARIES="$(strip $(call corner_libs,FF) $(filter %fast.lib,$(TOP_SLICE_VIEWS)))" \
+	  STAGE_SPEF=$(wildcard $(TOP_RESULTS)/$*.spef) CLOCK_TREE_BUILT=$(if $(filter 2_% 3_%,$*),0,1) \
 	  PATH_CAUSES=$(abspath tools/path_causes.tcl) $(TOP_RUN) flow/top/report_timing.tcl > $@ 2>&1
 
+# global route of the placed top alone, for congestion before the tree
 build/pcrf_top/grt/3_grt.odb: $(TOP_RESULTS)/3_place.odb flow/top/congestion.tcl $(TOP_SLICE_VIEWS)
 	mkdir -p $(@D)
 	FLOW_HOME=$(FLOW_HOME) STAGE_DB=$< STAGE_SDC=$(TOP_RESULTS)/3_place.sdc GRT_DIR=$(abspath $(@D)) \
 	  SLOW_LIBRARIES="$(strip $(call corner_libs,SS) $(filter %slow.lib,$(TOP_SLICE_VIEWS)))" \
 	  $(TOP_RUN) flow/top/congestion.tcl > $(@D)/congestion.log 2>&1
 
-grt-top: build/pcrf_top/grt/3_grt.odb
+congestion-top: build/pcrf_top/grt/3_grt.odb
 
-build/pcrf_top/3_place.png: build/pcrf_top/3_place.def flow/top/picture.tcl
+# clock tree, global route with repair, detailed route, fill and GDS
+# The GDS takes in the slice's own layout.
+SLICE_GDS := build/pcrf_slice/final/final.gds
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb flow/top/cts_setup.tcl flow/top/cts_repair.tcl
+	$(TOP_FLOW) do-cts
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb
+	$(TOP_FLOW) do-5_1_grt
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
+	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb $(SLICE_GDS)
+	$(TOP_FLOW) do-finish do-gds
+
+# the files that signoff reads
+build/pcrf_top/final/final.def: $(TOP_RESULTS)/6_final.odb
+	mkdir -p $(@D)
+	cp $(TOP_RESULTS)/6_final.gds $(@D)/final.gds
+	echo "read_db $<; write_def $@" > $(@D)/write_def.tcl
+	$(TOP_RUN) $(@D)/write_def.tcl > $(@D)/write_def.log 2>&1
+
+cts-top: $(TOP_RESULTS)/4_cts.odb build/pcrf_top/reports/4_cts_timing.txt
+grt-top: $(TOP_RESULTS)/5_1_grt.odb
+route-top: $(TOP_RESULTS)/5_route.odb build/pcrf_top/5_route.def
+final-top: build/pcrf_top/final/final.def build/pcrf_top/reports/6_final_timing.txt
+
+build/pcrf_top/%.png: build/pcrf_top/%.def flow/top/picture.tcl
 	FLOW_HOME=$(FLOW_HOME) DEF=$< PNG=$@ SLICE_LEF=$(abspath $(filter %.lef,$(TOP_SLICE_VIEWS))) \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(TOP_THREADS) flow/top/picture.tcl \
 	  > $@.log 2>&1
@@ -117,6 +154,13 @@ build/pcrf_top/3_place_congestion.png: build/pcrf_top/3_place.def build/pcrf_top
 	python3 flow/top/congestion_map.py $< $(filter %.lef,$(TOP_SLICE_VIEWS)) \
 	  build/pcrf_top/grt/congestion.rpt $@
 
-pictures-top: build/pcrf_top/3_place.png build/pcrf_top/3_place_congestion.png
+# the routed top, and the global route's congestion under it
+build/pcrf_top/final/final_congestion.png: build/pcrf_top/final/final.def $(TOP_RESULTS)/5_1_grt.odb \
+    flow/top/congestion_map.py
+	python3 flow/top/congestion_map.py $< $(filter %.lef,$(TOP_SLICE_VIEWS)) \
+	  $(TOP_WORK)/reports/asap7/pcrf_top/base/congestion_post_recover_power.rpt $@
 
-.PHONY: top-slice-views floorplan-top place-top grt-top pictures-top
+pictures-top: build/pcrf_top/3_place.png build/pcrf_top/3_place_congestion.png \
+  build/pcrf_top/final/final.png build/pcrf_top/final/final_congestion.png
+
+.PHONY: top-slice-views floorplan-top place-top congestion-top cts-top grt-top route-top final-top pictures-top
