@@ -49,3 +49,13 @@ table.
      - 10.9% of gcells over, closed in detailed route
      - 0
      - 3,592 (die)
+   * - ``top-n8-layout``
+     - (this commit)
+     - top, 8
+     - final, sign-off slack and electrical
+     - +28.9
+     - 0
+     - +12.1
+     - 203 over the derated capacity at global route, closed in detailed route
+     - 0
+     - 61,032 (die)

@@ -149,3 +149,11 @@ set_output_delay {*}$cfg_outside -max $scan_budget $cfg_scan_outputs
 set_output_delay {*}$cfg_outside -min 0 $cfg_scan_outputs
 set_input_delay {*}$cfg_outside -max $scan_budget -add_delay [get_ports scan_en]
 set_input_delay {*}$cfg_outside -min 0 -add_delay [get_ports scan_en]
+
+# scan enable in the layout's own mode
+# scan_en changes only between shift and capture, never within a
+# functional cycle, so its setup is judged in shift alone. Its hold stays,
+# so that the shift paths are still repaired.
+if {$mode eq "flow"} {
+  set_false_path -setup -from [get_ports scan_en]
+}

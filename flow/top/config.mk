@@ -41,12 +41,17 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* \
                                  DFFHQx4* DFFLQx4* DFFASRHQNx1*
 
 # outline
-# The bands set the width, as the plan derives it: 20 um west (371 sites),
-# one slice (90.018 um) and 32 um east. The height is twice the width,
-# 1,052 rows, above the 1,019 rows that the slice column needs at least.
-export DIE_AREA = 0 0 142.02 284.04
-export CORE_AREA = 0 0 142.02 284.04
-export WEST_BAND_SITES = 371
+# The bands set the width: 538 sites west and 721 east, from the vertical
+# wires that cross the middle of each band in the global route, and one
+# slice (1,971 sites). The height is twice the width. The core keeps one
+# row free at the bottom and the top and a few sites at the sides, so that
+# the edge rails stay inside the die and the slices' rails meet rails of
+# their own kind.
+export DIE_AREA = 0 0 174.69 349.38
+export CORE_AREA = 0.108 0.27 174.528 349.11
+export WEST_BAND_SITES = 538
+export CHANNEL_ROWS = 10
+export SLICE_ORIENTATIONS = R0
 
 # floorplan hooks
 export POST_FLOORPLAN_TCL = $(TOP_DIR)/scan_swap.tcl
@@ -66,9 +71,24 @@ export MACRO_PLACE_HALO = 0 0
 export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/scan_stitch.tcl
 
+# clock tree
+# The builder balances the slices' clock pins against the top's flops with
+# the insertion delay that each slice's timing view gives.
+export PRE_CTS_TCL = $(TOP_DIR)/cts_setup.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS = -max_skew 30
+export POST_CTS_TCL = $(TOP_DIR)/cts_repair.tcl
+export TOP_SDC = $(SDC_FILE)
+
 # signals up to M7; M8 and M9 carry the grid
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# layout
+# The GDS takes in the slice's layout; its macros have no layout of their
+# own and stay empty cells.
+export ADDITIONAL_GDS = $(PROJECT_DIR)/build/pcrf_slice/final/final.gds
+export GDS_ALLOW_EMPTY = fake.*
 
 # the platform gives M8 and M9 no resistance, which the drop analysis needs
 export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/layer_rc.tcl

@@ -50,7 +50,8 @@ proc matching {patterns} {
 # logic that feeds them, the slices' read, operand and dispatch pins and
 # the bundle metadata register. The region leaves 4 um along the west edge
 # to the result registers and pin buffers of the middle lanes, and 3 um
-# before the slices to the buffers of the slice pins.
+# before the slices to the buffers of the slice pins. It is 140 um tall, so
+# that its pins spread over enough of the band's vertical tracks.
 proc data_inputs {inst} {
   set pins {}
   foreach iterm [$inst getITerms] {
@@ -93,8 +94,8 @@ foreach inst [matching {u_slice*}] {
   }
 }
 set count [region collectors \
-  [list [micron 4.0] [expr {$middle - [micron 55]}] [expr {$west_edge - [micron 3]}] \
-    [expr {$middle + [micron 55]}]] \
+  [list [micron 4.0] [expr {$middle - [micron 70]}] [expr {$west_edge - [micron 3]}] \
+    [expr {$middle + [micron 70]}]] \
   [concat $registers [fan_in $sinks]]]
 puts "region collectors: $count cells"
 

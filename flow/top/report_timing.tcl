@@ -1,4 +1,4 @@
-# timing of a stage at the slow and fast corners, placement parasitics
+# timing of a stage at the slow and fast corners
 define_corners slow fast
 foreach library $::env(SLOW_LIBRARIES) {
   read_liberty -corner slow $library
@@ -7,15 +7,26 @@ foreach library $::env(FAST_LIBRARIES) {
   read_liberty -corner fast $library
 }
 read_db $::env(STAGE_DB)
-read_sdc $::env(STAGE_SDC)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-estimate_parasitics -placement
+
+# extracted parasitics once routed, else placement estimates
+if {[info exists ::env(STAGE_SPEF)] && $::env(STAGE_SPEF) ne ""} {
+  read_spef $::env(STAGE_SPEF)
+} else {
+  estimate_parasitics -placement
+}
+
+# the port budgets count from the built tree once there is one
+if {[info exists ::env(CLOCK_TREE_BUILT)]} {
+  set ::clock_tree_built $::env(CLOCK_TREE_BUILT)
+}
+read_sdc $::env(STAGE_SDC)
 
 # cells and area
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
-set areas [dict create cells 0.0 taps 0.0 slices 0.0]
-set counts [dict create cells 0 flops 0 taps 0 slices 0]
+set areas [dict create cells 0.0 taps 0.0 fill 0.0 slices 0.0]
+set counts [dict create cells 0 flops 0 taps 0 fill 0 slices 0]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[$master getWidth] * [$master getHeight] / $dbu / $dbu}]
@@ -23,6 +34,8 @@ foreach inst [$block getInsts] {
     set kind slices
   } elseif {[string match TAPCELL* [$master getName]]} {
     set kind taps
+  } elseif {[regexp {^(FILLER|DECAP)} [$master getName]]} {
+    set kind fill
   } else {
     set kind cells
     if {[regexp {^(SDF|DFF)} [$master getName]]} {
