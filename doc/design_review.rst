@@ -29,8 +29,9 @@ Tests are runs of the top-level testbench, named by their ``+test`` argument.
        bundle is rotated to lane order once, into the output register at edge
        6. The latency is 6 cycles of the 7 allowed, and a collector's life is
        unchanged.
-     - top global route run (congestion and overflow), ``+test=latency``,
-       ``+test=random`` (seeds 1 and 2)
+     - top-n8-layout, global route and congestion map (203 tracks over the
+       derated capacity after repair, closed in detailed route),
+       ``+test=latency``, ``+test=random`` (seeds 1 and 2)
    * - R2
      - A lane-pair partition of 40 by 33.6 um had to hold 1,152 to 1,536
        operand flops with 8-way selects. That filled 76 to 81% of its area at
@@ -40,7 +41,8 @@ Tests are runs of the top-level testbench, named by their ``+test`` argument.
      - The partition is one physical slice, holding its four macros, their
        periphery and every collector's 64-bit share, and it is sized from its
        own cell area.
-     - slice placement run (utilization from the floorplan check)
+     - slice-n8-layout-and-signoff (rows 60.1% full after placement and 66.4%
+       after routing, sign-off passed)
    * - R3
      - The bands summed to 148 um, and to about 180 um once the remap band and
        the partitions were sized for their contents, against a 2:1 core about
@@ -49,7 +51,8 @@ Tests are runs of the top-level testbench, named by their ``+test`` argument.
      - The fixes of R1 and R2 remove the remap band. The bands are fitted to
        the 2:1 outline before RTL freeze. If the macro rows force a larger
        core, the utilization stands as a listed miss with its figure and cause.
-     - top floorplan run (utilization and outline from the floorplan check)
+     - top-n8-layout, utilisation miss (39.1% against 56%, set by the bands'
+       width and the 2:1 outline, not by the macro rows)
    * - R4
      - Write registers placed beside the macros reach the write pins in about
        35 ps at the fast corner, against the macros' 50 ps hold requirement
@@ -59,8 +62,11 @@ Tests are runs of the top-level testbench, named by their ``+test`` argument.
      - The macros' own input registers are the write stage. They are driven
        from the result register through the inverse remap, so the path is long
        by construction.
-     - top clock tree run and top detailed route run (fast-corner hold at the
-       macro write pins, hold buffer count)
+     - slice-n8-layout-and-signoff, hold check of the sign-off (+10.2 ps at
+       the fast corner over all endpoints, with no figure for the write pins
+       alone), and top-n8-layout (+12.1 ps at sign-off, with 1,743 hold
+       buffers after the tree and 1,648 at global route, on the result bus
+       inputs and the scan links)
    * - R5
      - With a synchronous reset taken from a two-flop synchroniser,
        ``req_ready`` and ``bnd_valid`` stayed high for up to three edges after
@@ -132,8 +138,10 @@ Tests are runs of the top-level testbench, named by their ``+test`` argument.
      - A routing channel between physical slices 3 and 4, at mid height where
        the arbiter and the clock entry sit, carries these signals on the
        horizontal layers (design plan, section Floorplan).
-     - top global route run (overflow in the channel), top clock tree run
-       (latency and skew to the east band)
+     - top-n8-layout, global route (203 tracks over the derated capacity after
+       repair, 93 of them beside the bundle metadata register, closed in
+       detailed route) and clock tree (67.6 ps spread over all of the top's
+       registers, with no figure for the east band alone)
    * - R11
      - A reset synchroniser output that is asserted asynchronously feeds
        synchronous logic whose state survives the reset. A control read

@@ -153,11 +153,13 @@ checked by the chip team against the block's timing model.
 Pins
 ----
 
-The block's core is about 142 um wide and 284 um tall, an estimate from the
-design plan that the first synthesis replaces and RTL freeze fixes. Pins on the
-west and east edges are on M4, and pins on the north and south edges on M5.
-Lane ``l`` of an edge means the ``l``-th sixteenth of that edge, counted from
-the north, which matches the ALU lane pitch.
+The block's die is 174.69 um wide and 349.38 um tall, and its core lies one
+row inside it at the bottom and the top (174.42 by 348.84 um), as measured in
+the run record top-n8-layout. The outline and the pins are fixed at RTL
+freeze (design plan, section RTL freeze). Pins on the west and east edges are
+on M4, and pins on the north and south edges on M5. Lane ``l`` of an edge
+means the ``l``-th sixteenth of that edge, counted from the north, which
+matches the ALU lane pitch. A sixteenth of the west or east edge is 21.836 um.
 
 .. list-table::
    :header-rows: 1
@@ -193,8 +195,11 @@ the north, which matches the ALU lane pitch.
 
 The block routes its signals on M1 to M7 and carries its power grid on M8 and
 M9, so it leaves no layer for chip wiring across it. Its supply is taken from
-the M8 and M9 grid. The 3% static drop allowed on each rail is spent inside the
-block, so the chip's own drop to the block's grid adds to it.
+the M8 and M9 grid. The 3% static drop allowed on each rail is budgeted inside
+the block, so the chip's own drop to the block's grid adds to it. The slice's
+sign-off measured 0.63% (run record slice-n8-layout-and-signoff), and the
+flow's analysis of the top's grid 0.68% at most (run record top-n8-layout).
+The top's sign-off drop check has not been run.
 
 Scan
 ----
@@ -202,10 +207,11 @@ Scan
 The block has 21 scan chains, inserted after synthesis. Chains ``2s`` and
 ``2s + 1`` run through physical slice ``s``, chains 16 to 19 through the top's
 ``clk`` flops and chain 20 through its ``cfg_clk`` flops. Each chain holds
-flops of one clock, and the reset synchroniser flops are in no chain. The
-estimated lengths are at most about 1,000 flops (design plan, section
-Derivations). The scan flops have only an inverted output, so a chain of odd
-length returns its input inverted.
+flops of one clock, and the synchroniser flops are in no chain. The chains
+hold 46 to 994 flops, as measured in the run record top-n8-layout, and the
+design plan, section Scan chains, gives the length of each. The scan flops
+have only an inverted output, so a chain of odd length returns its input
+inverted.
 
 In shift mode ``scan_en`` is high, both clocks run at 10 ns and every clock gate
 in the block is open. The constraints cover the functional and shift modes
@@ -243,8 +249,9 @@ The Makefile builds every view from a clean checkout with the installed tools.
 The PDK provides only a typical model of ``fakeregfile_128x64`` (0.7 V, 25 C),
 with no slow or fast corner. Every figure that rests on it is an estimate: the
 slack of paths that start or end at a macro pin at the slow and fast corners,
-the hold margin at the macro write pins, and the power and static drop, for
-which each macro is taken as 1.5 mW. No port path passes through a macro, so
-the port timing in the block's Liberty model does not rest on the SRAM model.
-The outline, areas and chain lengths in the design plan are estimates until the
-first synthesis.
+the hold margin at the macro write pins, and the power and static drop. The
+slice's sign-off puts the four macros of a slice at 29.2 mW of its 32.5 mW
+(run record slice-n8-layout-and-signoff). No port path passes through a macro,
+so the port timing in the block's Liberty model does not rest on the SRAM
+model. The outline, areas and chain lengths in the design plan are measured on
+the layouts of the run records slice-n8-layout-and-signoff and top-n8-layout.

@@ -25,10 +25,12 @@ Parameters
        matches.
 
 The planned size was about 84,000 cells at 6 collectors. The first synthesis
-counted 8 x 5,058 + 15,496 = 55,960 cells at 6, and 8 x 6,444 + 17,974 =
-69,526 at 8, the end of the range and the count nearest the plan. The planned
-size is therefore corrected to the measured 69,526 cells, and no logic is added
-to reach 84,000.
+counted 8 x 5,058 + 15,496 = 55,960 cells at 6 (run record
+first-synthesis-and-slice-layout). At 8, the end of the range and the count
+nearest the plan, the netlists that were laid out count 8 x 6,444 + 17,817 =
+69,369 cells (run records slice-n8-layout-and-signoff and top-n8-layout). The
+planned size is therefore corrected to the measured 69,369 cells, and no logic
+is added to reach 84,000.
 
 Units
 -----
@@ -243,53 +245,125 @@ Floorplan
 ---------
 
 The block is a rectangle twice as tall as it is wide, matching the ALU lane
-stack on its east side. Its core is about 142 by 284 um, an estimate derived
-under Derivations that the first synthesis replaces. The outline is fixed at
-RTL freeze. The core is divided into three bands, west to east.
+stack on its east side. The die is 174.69 by 349.38 um (3,235 sites by 1,294
+rows). The core lies one row inside it at the bottom and the top and a few
+sites inside at the sides, so that the edge rails stay within the die, and is
+174.42 by 348.84 um (3,230 sites by 1,292 rows). Both are exactly 2:1. These
+figures are measured in the run record top-n8-layout and derived under
+Derivations, section Outline. The core is divided into three bands, west to
+east.
 
 .. list-table::
    :header-rows: 1
 
    * - Band
      - Contents
-     - Width (estimate)
+     - Width
    * - West
      - Result bus register and writeback remap, request queue, collector
        control and arbiter at mid height, control registers and the core side
        of the control handshake. ``pcrf_cfg_port`` sits at the north end.
-     - 20 um
+     - 29.052 um (538 sites)
    * - Slices
      - The eight ``pcrf_slice`` instances, stacked north to south in physical
-       slice order, with the routing channel between slices 3 and 4.
-     - 90 um
+       slice order, with the mid-height channel between slices 3 and 4.
+     - 106.434 um (1,971 sites)
    * - East
      - Bundle metadata register, rotation to lane order and the bundle output
        register, beside the east pins.
-     - 32 um
+     - 38.934 um (721 sites)
 
-The east band is as wide as the rotation's vertical wires need, and the west
-band as wide as the writeback remap and the arbiter's lines to the slices need
-(see Derivations). The slice band is the width of one slice, which holds its
-four macros, its two channels and the collectors.
+Each outer band is as wide as the vertical wires that cross its middle need.
+The west band carries the writeback remap and the arbiter's lines to the
+slices, and the east band the rotation. Both widths come from the wires
+counted in the global route of the placed top (see Derivations, section
+Vertical wiring in the bands). The slice band is the width of one slice.
 
-Physical slice 0 lies at the north edge. Each slice is one macro row of 125
-cell rows (33.75 um). The height left over by the macro rows and the channel is
-spread between the slices in whole rows, so that with offset 0 every slice lies
-about level with the pins of its own lane pair.
+The collector control, request queue and arbiter are kept, with the logic that
+feeds their registers and the slices' read, operand and dispatch pins, in a
+region 140 um tall at mid height. The region leaves 4 um along the west edge
+to the result registers and pin buffers of the middle lanes, and 3 um before
+the slices to the buffers of the slice pins. Its height spreads its pins over
+enough of the band's vertical tracks. The bundle metadata register is kept in
+a region at the east end of the channel, and the core reset synchroniser
+beside ``rst_n``.
+
+Slice column
+~~~~~~~~~~~~
+
+Each slice is 106.434 by 33.75 um, one macro row tall. Its 123 rows of cells
+lie one row inside its outline, with its VSS rail at 0.27 um and its VDD rail
+at 33.48 um, and every shape of the slice lies inside the outline (run record
+slice-n8-layout-and-signoff). The width is derived under Derivations, section
+Slice outline.
+
+A slice is placed only where two grids meet. Its signal pins are on M6 at
+16 nm plus a multiple of 64 nm from its origin, and so are the top's M6 tracks
+from the die's origin, so the origin of a slice in orientation R0 must lie on
+a multiple of 64 nm. Because the core starts one row above the die, an origin
+on a row boundary also puts each slice rail on a top rail of the same supply.
+With rows of 270 nm both conditions hold every 32 rows. Every slice is in
+orientation R0. A mirrored copy meets the track grid only on rows 19 modulo
+32 and would reverse the pin windows of every second slice.
+
+Physical slice 0 lies at the north edge. Each slice starts on the row that
+meets both grids nearest the centre of its lane pair, with at least 12 rows
+left for the channel. The slices are 160 rows (43.2 um) apart, which leaves
+gaps of 35 rows (9.45 um), as measured in the run record top-n8-layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - First core row
+     - 1,151
+     - 991
+     - 831
+     - 671
+     - 511
+     - 351
+     - 191
+     - 31
+   * - Offset from its lane pair (um)
+     - +0.37
+     - +0.84
+     - +1.32
+     - +1.79
+     - +2.26
+     - +2.73
+     - +3.21
+     - +3.68
+
+The rows over the column are cut back to the bands everywhere but in the
+channel, so the other gaps hold no cells and serve as horizontal routing
+room. On the final layout of the run record top-n8-layout, all 388 signal pin
+shapes of every slice lie on the top's M6 tracks, and all its VSS rails on
+VSS boundaries of the top's rows.
 
 Mid-height channel
 ~~~~~~~~~~~~~~~~~~
 
 Over the slices no layer is left to the top for horizontal wiring, because a
 slice routes on M1 to M6, M7 is the top's vertical layer and M8 and M9 carry
-power. A channel of 10 cell rows (2.7 um) therefore separates physical slices
-3 and 4, level with the arbiter and the clock entry. It carries the following
-signals on M2, M4 and M6:
+power. The gap between physical slices 3 and 4 is therefore the channel. It is
+35 rows (9.45 um) tall, and the 33 rows that are clear of the slices hold
+cells across the column. Its centre lies 2.0 um from mid-height, level with
+the arbiter and the clock entry (run record top-n8-layout). A soft placement
+blockage lets only the buffers of the crossing signals stand in it. It
+carries the following signals on M2, M4 and M6:
 
 * ``bnd_ready``, westward to the collector control.
 * The bundle's valid, tag, mask and offset, eastward to the bundle metadata
   register.
-* ``clk`` to the flops of the east band, about 1,560 of them.
+* ``clk`` to the flops of the east band, about 1,600 of them.
 * The synchronised core reset, ``scan_en`` and the links of the top's scan
   chains into the east band.
 
@@ -328,9 +402,11 @@ Inside a slice the parts are placed west to east as follows.
 The macro's pins are on its west side in orientation N, so mirroring banks 0
 and 2 turns their pins towards banks 1 and 3 across the two channels. Banks 1
 and 2 stand back to back. M1 to M4 are blocked over the macros, so the read
-data of banks 0 and 1 crosses banks 2 and 3 eastward on M6. The slice has
-``clk``, scan, the read and write inputs and the collector controls on its west
-edge, and ``out_data`` on its east edge.
+data of banks 0 and 1 crosses banks 2 and 3 eastward on M6. Placement regions
+keep the collectors, with the logic that feeds their registers and the output
+buffers, east of bank 3, and are given up after global placement. Every pin of
+the slice is on M6. The slice has ``clk``, scan, the read and write inputs and
+the collector controls on its west edge, and ``out_data`` on its east edge.
 
 Pins
 ~~~~
@@ -340,18 +416,32 @@ bus in lane order north to south. The bundle is on the east edge in lane order
 north to south, with the 96 operand bits of each lane inside that lane's
 sixteenth of the edge. The control port is on the north edge above the west
 band, and the scan ports are on the south edge. Pins on the west and east edges
-use M4, and pins on the north and south edges use M5. The pin order is given in
-the integration notes, section Pins.
+use M4, and pins on the north and south edges use M5. The target check of the
+run record top-n8-layout found every pin on its side and layer and every lane
+inside its sixteenth. The pin order is given in the integration notes, section
+Pins.
 
 Room for the late change
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The west band keeps a region beside the arbiter, at mid height, free for about
-1,500 cells of the planned age counters and threshold register. At an average
-cell area of about 0.15 um2 (an estimate) these take about 230 um2, or about
-19 um of the band's height at 60% density. A placement blockage keeps the
-region free in the frozen design, so the late change needs no new outline, pin
-or macro position.
+The collector region keeps room beside the arbiter, at mid height, for about
+1,500 cells of the planned age counters and threshold register. A placement
+blockage of 8.5 by 45 um (382.5 um2), from x = 4.5 to 13.0 um and centred on
+mid-height, holds 229.5 um2 of cells at 60% density. The top's cells average
+0.127 um2 (28,863 cells of 3,664.4 um2, measured in the run record
+top-n8-layout), so the 1,500 cells take about 190 um2. The target check of
+that run found the blockage free and inside the collector region. The blockage
+is removed with the late change, and the outline, pins and slices stay where
+they are.
+
+RTL freeze
+----------
+
+The RTL is frozen at the present pass, with the outline above (die 174.69 by
+349.38 um, 2:1) as laid out in the run records slice-n8-layout-and-signoff and
+top-n8-layout. The outline, the pins and the placement of the macros and the
+slices are fixed from here. From now on an RTL change needs a reason from a
+report, a review or a failing test, and its commit names that reason.
 
 Clocking
 --------
@@ -363,6 +453,11 @@ slices' clock pins are balanced against the top's flops with each slice's own
 insertion delay, so a slice pin receives the edge earlier by the delay of the
 slice's tree. Inside a slice the macros' ``rclk`` and ``wclk`` are on ``clk``,
 together with the slice's flops.
+
+On the final layout the top's registers see the edge at 391.5 ps on average
+and the slices' clock pins at 194 to 232 ps. With the slice's insertion delay
+of 151 to 182 ps, the slices' registers see it at about 350 to 414 ps, around
+the top's mean (run record top-n8-layout).
 
 ``cfg_clk`` enters on the north edge and drives only the ``cfg_clk`` side of
 ``pcrf_cfg_port``, placed at the north end of the west band.
@@ -436,16 +531,20 @@ levels add, so the budget is shared between them.
    * - Level
      - Path
      - Static drop per rail
+     - Measured
    * - Top
      - Grid to the slice supply pins and the top's cell rails
      - 2%
+     - 0.65% on VDD, 0.68% on VSS (flow's analysis, run record top-n8-layout)
    * - Slice
      - Supply pins to the cells and the macro pins
      - 1%
+     - 0.63% (sign-off, run record slice-n8-layout-and-signoff)
 
-Each macro is taken as 1.5 mW, which makes 6 mW per slice and 48 mW for the
-32 macros, or about 2.4 mA per macro at 0.63 V. The cells' power comes from the
-activity of the sustained workload run.
+The slice's sign-off gives 32.5 mW per slice, of which the four macros take
+29.2 mW, about 7.3 mW each. The macro figure rests on the PDK's typical model
+of the macro, which has no slow or fast corner. The top's own sign-off drop
+check has not been run.
 
 Derivations
 -----------
@@ -531,41 +630,64 @@ cycles of margin. One more stage inside a collector's life would take the mean
 life to 5.7 to 5.9 cycles and miss the requirement, so no stage may be added
 between edges 1 and 5. The workload run measures the rate.
 
+Slice outline
+~~~~~~~~~~~~~
+
+The slice is one macro row tall, 125 rows of 0.27 um (33.75 um), with its 123
+rows of cells one row inside the outline. Its width holds the four macros, five
+tap halos and enough rows for its cells to be 60% full after placement. At
+eight collectors the slice synthesizes to 6,444 cells of 1,126.6 um2, and
+placement adds 19% for the scan flops and port buffers (run record
+slice-n8-layout-and-signoff).
+
+::
+
+   A_cells = 1,126.6 um2 + 19% = 1,346 um2
+   W_cells = 1,346 um2 / 0.60 / (123 × 0.27 um) = 67.5 um
+   W_slice = 4 × 8.36 um + 5.40 um + 67.5 um = 106.4 um
+           = 1,971 sites (rounded up) = 106.434 um
+
+The rows of the slice were measured 60.1% full after placement and 66.4% after
+routing, with 71.5% of M6 in use at global route, in the run record
+slice-n8-layout-and-signoff.
+
 Outline
 ~~~~~~~
 
-Utilization is the cell area of every level plus the macro area, over the top's
-core area. With the starting utilization of 56% and a height twice the width:
+Utilisation is the cell area of every level plus the macro area, over the top's
+core area, and the target is 56%. The three bands set the width, and the
+height is twice the width:
 
 ::
 
-   A_core = (A_cells + A_macros) / 0.56
-   W      = sqrt(A_core / 2)
-   H      = 2 W
+   W      = 29.052 um + 106.434 um + 38.934 um = 174.420 um (3,230 sites)
+   H      = 2 W = 348.840 um (1,292 rows)
+   A_core = 60,844.7 um2
 
-   A_macros = 32 × 8.36 um × 33.6 um = 8,989 um2
-   A_cells  = about 11,500 um2 (estimate, all levels)
-   A_core   = about 36,590 um2, W = 135.3 um, H = 270.5 um
-
-The macro rows and the channel bound the height from below, and the three
-bands bound the width:
+The die adds one row at the bottom and the top and five sites at the sides,
+which gives 174.69 by 349.38 um. The slices take 270 um of the height, and the
+column on its 160-row pitch takes 336.15 um, so the shape and not the slices
+sets the height. The areas below are measured in the run record top-n8-layout.
 
 ::
 
-   H >= 8 × 33.75 um + 2.7 um = 272.7 um
-   W >= 20 um + 90 um + 32 um = 142 um
+   A_macros                = 32 × 8.36 um × 33.6 um =  8,988.7 um2
+   A_cells, placed         = 3,452.3 + 8 × 1,371.2  = 14,421.9 um2
+   A_cells, top routed     = 3,853.0 + 8 × 1,371.2  = 14,822.6 um2
 
-With H = 2W the width bound governs:
+   utilisation, placed = (14,421.9 + 8,988.7) / 60,844.7 = 38.5 %
+   utilisation, routed = (14,822.6 + 8,988.7) / 60,844.7 = 39.1 %
 
-::
+The routed top includes its hold buffers and taps. The target check counts
+each slice's cells as placed, and the routed slice's 1,486.8 um2 (run record
+slice-n8-layout-and-signoff) would raise the figure to 40.7%.
 
-   W = 142 um, H = 284 um, A_core = 40,330 um2
-   utilization = (11,500 + 8,989) / 40,330 = 50.8 %
-
-At the estimated cell area the bands set the outline, and 56% would need at
-least 13,600 um2 of cells. Otherwise the utilization is listed as a miss with
-its figure and cause. All these figures rest on estimated cell areas and will
-be replaced by those of the first synthesis.
+The utilisation of 39.1% misses the 56% target and is listed as a miss. The
+cause is the outline, not the cell area. A 2:1 core at 56% for these cells
+would be 42,520 um2 and 145.8 um wide, 28.6 um narrower than the bands need.
+At the width the bands set, 56% would need about 25,100 um2 of cells besides
+the macros, while the cells of all levels take about 14,400 um2 placed and
+14,800 um2 routed.
 
 Pins per edge
 ~~~~~~~~~~~~~
@@ -594,17 +716,17 @@ The counts follow from the port list of the interface specification.
      -
      - 2,277
 
-On the east edge one lane's sixteenth is 17.75 um (284 / 16), which holds 369
-M4 tracks at 48 nm for the lane's 97 pins.
+On the east edge one lane's sixteenth is 21.836 um (349.38 / 16), which holds
+about 455 M4 tracks at 48 nm for the lane's 97 pins.
 
 Vertical wiring in the bands
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The writeback remap and the bundle rotation each need wires that run the full
 height of the bands and are tapped in every slice row, on the vertical layers
-M3, M5 and M7. A quarter of the tracks is left to the grid's via stacks and to
-the band's own local wiring, so 75% are counted. The pitches are those of the
-PDK's technology LEF.
+M3, M5 and M7. The router derates these layers by a quarter for the grid's via
+stacks and the band's own local wiring, so 75% of the tracks are counted. The
+pitches are those of the PDK's technology LEF.
 
 .. list-table::
    :header-rows: 1
@@ -625,83 +747,112 @@ PDK's technology LEF.
      -
      - 64.2, or 48.2 at 75%
 
+Each band is sized from the vertical wires that cross its middle in the global
+route of the placed top. The west band's wires include the 528 of the
+writeback remap (512 data and 16 mask) and the arbiter's lines to the slices,
+and the east band's the 1,536 of the rotation (3 × 512). The table gives the
+counts measured in the run record top-n8-layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - Width
+     - Derated tracks
+     - Wires across the middle
+     - Use
+   * - West
+     - 29.052 um
+     - 1,400
+     - 1,156 to 1,188
+     - 85%
+   * - East
+     - 38.934 um
+     - 1,876
+     - 1,706
+     - 91%
+
+The west band is sized for 85% of its derated tracks. At 25.002 um it carried
+up to 1,175 wires between y = 170 and 200 um, and the global route overflowed
+by 5,422 tracks in the band around the collector logic:
+
 ::
 
-   writeback remap (512 data + 16 mask): 528 / 48.2 = 11.0 um
-   west band, 20 um:  20 × 64.2 = 1,285 tracks, 964 at 75%
-                      964 - 528 = 436 tracks left for the arbiter's lines
-                      and the band's own logic
+   west band = 1,175 / 0.85 / 48.2 per um = 28.7 um, 538 sites = 29.052 um
 
-   bundle rotation (3 × 512): 1,536 / 48.2 = 31.9 um
-   east band, 32 um:  32 × 64.2 = 2,056 tracks, 1,542 at 75%
+The east band was sized from the 1,646 wires that crossed it at six collectors,
+against 1,360 derated tracks in its 32 um (run record
+top-floorplan-and-placement). That count gives 42.5 tracks per um and asks for
+38.7 um, so the band is 721 sites, and it was kept at that width for eight
+collectors. It runs at 91%, above the west band's 85%. The last global route
+left 93 tracks of overflow in it beside the bundle metadata register, and the
+detailed route closed them.
 
 Channel wiring
 ~~~~~~~~~~~~~~
 
 The channel carries 45 signals: ``bnd_ready`` (1), the bundle's valid, tag,
 mask and offset (33), ``clk`` (1), the synchronised core reset (1), ``scan_en``
-(1) and up to 8 scan chain links. Its 10 rows (2.7 um) hold 56 M4 tracks and 42
-M6 tracks, 98 in all, so the signals take 46% of them and leave M2 to the
-channel's cells.
+(1) and up to 8 scan chain links. The floorplan keeps at least 10 rows of cells
+in it (2.7 um). At that minimum its 56 M4 and 42 M6 tracks (98 in all) would
+carry the signals at 46% and leave M2 to the channel's cells. As built the
+channel is 35 rows (9.45 um), because the slices start only every 32 rows. It
+holds about 196 M4 and 147 M6 tracks, of which the 45 signals take 13%.
 
 Scan chains
 ~~~~~~~~~~~
 
 The block has 21 chains: two in each slice, four through the top's ``clk``
-flops and one through the ``cfg_clk`` flops. The flop counts below are
-estimated from the units' registers. Scan insertion gives the real counts.
+flops and one through the ``cfg_clk`` flops. The eight synchroniser stages
+stay plain flops on no chain. The counts are measured at N = 8 in the run
+records slice-n8-layout-and-signoff and top-n8-layout.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
      - Registers
-     - Flops at N = 2
-     - N = 6
-     - N = 8
+     - Flops on chains
    * - Slice
-     - read data 4 × 64, operands 3 × N × 64, output 192, registered read
+     - read data 4 × 64, operands 3 × 8 × 64, output 192, registered read
        enables 4
-     - 836
-     - 1,604
      - 1,988
    * - Top, ``clk``
-     - result register 538, bundle output register 1,565 and valid,
-       metadata 33, queue 105, collectors 69 N plus three N × N matrices,
-       control registers and core side of the handshake 274
-     - 2,666
-     - 3,038
-     - 3,260
+     - result register, bundle output register and valid, metadata, queue,
+       collectors, control registers and core side of the handshake
+     - 3,521
    * - Top, ``cfg_clk``
      - ``cfg_clk`` side of the control port
-     - about 35
-     - about 35
-     - about 35
+     - 46
 
 .. list-table::
    :header-rows: 1
 
    * - Chains
      - Clock
-     - Flops per chain at N = 2
-     - N = 6
-     - N = 8
-   * - 0 to 15 (two per slice)
+     - Place
+     - Flops per chain
+   * - 0 to 15
      - ``clk``
-     - 418
-     - 802
+     - two in each slice
      - 994
-   * - 16 to 19
+   * - 16, 17
      - ``clk``
-     - 667
-     - 760
-     - 815
+     - west band
+     - 961
+   * - 18
+     - ``clk``
+     - east band
+     - 800
+   * - 19
+     - ``clk``
+     - east band
+     - 799
    * - 20
      - ``cfg_clk``
-     - about 35
-     - about 35
-     - about 35
+     - control port
+     - 46
 
-The longest chain stays within about 1,000 flops over the whole range of
-``NUM_COLLECTORS``, and a full load takes at most about 10 us at the 10 ns
-shift period.
+The longest chain holds 994 flops, and a full load takes 9.94 us at the 10 ns
+shift period. The chains grow with ``NUM_COLLECTORS``, and 8 is the end of its
+range, so no setting gives a longer chain.
