@@ -7,7 +7,7 @@ pcrf_top_RTL := rtl/pcrf_pkg.sv $(filter-out rtl/pcrf_pkg.sv,$(sort $(wildcard r
                 macros/fakeregfile_128x64.sv
 pcrf_top_SDC := flow/constraints/pcrf_top.sdc
 
-all: synth-slice synth-top place-slice
+all: final-slice views-slice final-top
 
 include tools/*.mk
 
@@ -67,3 +67,39 @@ ci-layout: ci-flow
 	$(CI_SIGNOFF) signoff/pcrf_top.toml -D layout=3_place --only placement,macros,grid --out $(CI_OUT)/pcrf_top-layout
 
 .PHONY: ci ci-function ci-flow ci-early ci-layout
+
+# flat timing across the hierarchy
+# Both levels' routed netlists with the parasitics that the whole sign-off
+# runs extracted, each slice copy given the slice's, in both modes at the
+# slow and the fast corner.
+FLAT_OUT := build/flat
+FLAT_SLICE_NETLIST := $(SLICE_RESULTS)/6_final.v
+FLAT_TOP_NETLIST := $(TOP_RESULTS)/6_final.v
+
+flat-timing:
+	mkdir -p $(FLAT_OUT)
+	status=0; \
+	for mode in func shift; do \
+	  for corner in SS FF; do \
+	    FLOW_HOME=$(FLOW_HOME) CORNER=$$corner SIGNOFF_MODE=$$mode \
+	      SLICE_NETLIST=$(FLAT_SLICE_NETLIST) TOP_NETLIST=$(FLAT_TOP_NETLIST) \
+	      SLICE_SPEF=build/signoff/pcrf_slice/parasitics/$$corner.spef \
+	      TOP_SPEF=build/signoff/pcrf_top/parasitics/$$corner.spef \
+	      TOP_SDC=$(pcrf_top_SDC) \
+	      sta -no_splash -exit scripts/flat_timing.tcl > $(FLAT_OUT)/$${mode}_$$corner.log 2>&1 || status=1; \
+	    grep -h -e '^PASS' -e '^FAIL' $(FLAT_OUT)/$${mode}_$$corner.log || { echo "FAIL flat timing $$mode $$corner: no verdict"; status=1; }; \
+	  done; \
+	done; \
+	exit $$status
+
+# sign-off
+# Every level from a clean checkout to GDS, the sign-off command at each
+# level (the slice first, since the top's levels check reads its run), then
+# the project's own checks.
+signoff:
+	$(MAKE) --no-print-directory all
+	signoff run -j $(THREADS) signoff/pcrf_slice.toml
+	signoff run -j $(THREADS) signoff/pcrf_top.toml
+	$(MAKE) --no-print-directory check-targets flat-timing scan-sim-slice scan-sim-top xcheck equiv-slice
+
+.PHONY: flat-timing signoff
