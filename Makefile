@@ -45,17 +45,17 @@ check-targets-top:
 CI_OUT := build/signoff/ci
 CI_SIGNOFF := signoff run -j $(THREADS)
 
-ci: ci-function ci-flow ci-early ci-layout check-targets
+ci: ci-function ci-flow ci-early ci-layout check-targets ci-equivalence
 	@echo "ci: every stage passed"
 
 ci-function:
 	$(CI_SIGNOFF) signoff/pcrf_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/pcrf_top-function
 	$(CI_SIGNOFF) signoff/pcrf_slice.toml --only lock,design --out $(CI_OUT)/pcrf_slice-function
 
-# the slice as far as its views, the top as far as it reaches
+# both levels through detailed routing, the slice's views in between
 ci-flow:
 	$(MAKE) --no-print-directory final-slice views-slice
-	$(MAKE) --no-print-directory place-top grt-top
+	$(MAKE) --no-print-directory final-top
 
 ci-early: ci-flow
 	$(CI_SIGNOFF) signoff/pcrf_slice.toml --early build/pcrf_slice/3_place.def --out $(CI_OUT)/pcrf_slice-early
@@ -64,9 +64,13 @@ ci-early: ci-flow
 # legal placement, macros, supplies, routes and slack of what the flow built
 ci-layout: ci-flow
 	$(CI_SIGNOFF) signoff/pcrf_slice.toml --only placement,macros,grid,routing,slack --out $(CI_OUT)/pcrf_slice-layout
-	$(CI_SIGNOFF) signoff/pcrf_top.toml -D layout=3_place --only placement,macros,grid --out $(CI_OUT)/pcrf_top-layout
+	$(CI_SIGNOFF) signoff/pcrf_top.toml --only placement,macros,grid,routing,slack --out $(CI_OUT)/pcrf_top-layout
 
-.PHONY: ci ci-function ci-flow ci-early ci-layout
+.PHONY: ci ci-function ci-flow ci-early ci-layout ci-equivalence
+
+# the last netlist of the flow proved equal to the RTL
+ci-equivalence: ci-flow
+	$(MAKE) --no-print-directory equiv-slice
 
 # flat timing across the hierarchy
 # Both levels' routed netlists with the parasitics that the whole sign-off
