@@ -42,4 +42,37 @@ equiv-slice: $(EQUIV_SLICE_NETLIST) $(EQUIV_SLICE_RTL) tools/drop_outputs.py
 	cd $$(realpath $(EQUIV_SLICE)) && /usr/bin/time -f "eqcheck: %e s, %M KB" eqcheck --config job.yaml \
 	  2>&1 | tee run.log
 
-.PHONY: equiv-slice
+# equivalence, routed top against its RTL
+# The slice stays a black box on both sides and is compared at its pins. The
+# top has two clocks, so the control rule is off and crossings go unchecked.
+EQUIV_TOP := build/pcrf_top/equiv
+EQUIV_TOP_NETLIST := build/pcrf_top/orfs/results/asap7/pcrf_top/base/6_final.v
+EQUIV_TOP_RTL := $(filter-out rtl/pcrf_sram_128x64.sv macros/fakeregfile_128x64.sv,$(pcrf_top_RTL))
+
+equiv-top: $(EQUIV_TOP_NETLIST) $(EQUIV_TOP_RTL) tools/drop_outputs.py
+	rm -rf $(EQUIV_TOP)
+	mkdir -p $(EQUIV_TOP)/in
+	TMPDIR=/tmp gatesyn ref --top pcrf_top $(addprefix --lib ,$(EQUIV_LIBS)) \
+	  --blackbox pcrf_slice --remove-port scan_out \
+	  --findings $(EQUIV_TOP)/findings.txt -o $(EQUIV_TOP)/in/ref.v $(EQUIV_TOP_RTL)
+	python3 tools/drop_outputs.py $(EQUIV_TOP_NETLIST) $(EQUIV_TOP)/in/net.v scan_out
+	( echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: 'pcrf_top'"; \
+	  echo "verilog_design2_top: 'pcrf_top'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(EQUIV_LIBS),'$(lib)'))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk', 'cfg_clk']"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "threads: $(EQUIV_THREADS)"; \
+	  echo "budget_wall_s: 1200"; \
+	  echo "report_json: report.json"; \
+	  echo "log_file: eqcheck.log" ) > $(EQUIV_TOP)/job.yaml
+	cd $$(realpath $(EQUIV_TOP)) && /usr/bin/time -f "eqcheck: %e s, %M KB" eqcheck --config job.yaml \
+	  2>&1 | tee run.log
+
+.PHONY: equiv-slice equiv-top
