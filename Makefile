@@ -70,7 +70,7 @@ ci-layout: ci-flow
 
 # the last netlist of the flow proved equal to the RTL
 ci-equivalence: ci-flow
-	$(MAKE) --no-print-directory equiv-slice
+	$(MAKE) --no-print-directory equiv-slice equiv-top
 
 # flat timing across the hierarchy
 # Both levels' routed netlists with the parasitics that the whole sign-off
