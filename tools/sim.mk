@@ -12,7 +12,7 @@ BENCH_SEED ?= 1
 BENCH_THREADS ?= 4
 
 # run names, random-N being +test=random +seed=N
-BENCH_RUNS := converged workload latency random-1 random-2 hazards csr resets
+BENCH_RUNS := converged workload latency random-1 random-2 hazards csr resets arbitration
 
 bench_plusargs = $(if $(filter random-%,$(1)),+test=random +seed=$(patsubst random-%,%,$(1)),+test=$(1)) +period_ns=$(BENCH_PERIOD)
 
@@ -64,3 +64,17 @@ $(BENCH_RUNS:%=bench-verilator-%): bench-verilator-%: $(BENCH_VERILATOR)
 	  > $(BENCH_DIR)/verilator/$*.log 2>&1; echo $$? > $(BENCH_DIR)/verilator/$*.log.rc
 	@echo "verilator $*: $$(grep -m1 -h 'BENCH' $(BENCH_DIR)/verilator/$*.log || echo no verdict) \
 	  ($$(grep -h -o 'cpu [0-9.]* s' $(BENCH_DIR)/verilator/$*.log))"
+
+# four-state run from an unknown start: no control output may be X after the resets
+XCHECK_DIR := build/xcheck
+XCHECK_LIST ?= $(BENCH_LIST)
+
+.PHONY: xcheck
+
+xcheck:
+	@mkdir -p $(XCHECK_DIR)
+	@poppy sim -f $(XCHECK_LIST) tb/xcheck_tb.sv --threads $(BENCH_THREADS) --top xcheck_tb \
+	  > $(XCHECK_DIR)/xcheck.log 2>&1; echo $$? > $(XCHECK_DIR)/xcheck.log.rc
+	@grep -h -e '^XCHECK' -e '^edges' $(XCHECK_DIR)/xcheck.log || echo "xcheck: no verdict"
+	@[ "$$(cat $(XCHECK_DIR)/xcheck.log.rc)" = 0 ] && grep -q '^XCHECK PASS$$' $(XCHECK_DIR)/xcheck.log \
+	  && ! grep -q 'XCHECK FAIL' $(XCHECK_DIR)/xcheck.log
