@@ -59,7 +59,8 @@
       "+test=random +seed=2",
       "+test=hazards",
       "+test=csr",
-      "+test=resets"
+      "+test=resets",
+      "+test=arbitration"
     ],
     "timescale": "1ns/1ps"
   },

@@ -571,4 +571,121 @@ package pcrf_model_pkg;
 
   endclass
 
+  // Grant order and offer edges as the interface specification, section Arbitration, fixes them.
+  // It holds for directed runs with non-empty masks, bnd_ready high from one edge on and a free
+  // collector at every acceptance.
+  class pcrf_timing;
+    longint accepted [$];
+    bit [3:0] warp [$];
+    bit [3:0][3:0] pending [$];
+    bit [7:0] slices [$];
+    longint last_grant [$];
+    longint ready [$];
+    longint offered [$];
+    longint transfer [$];
+    longint grants;
+    longint second_grants;
+    longint conflict [4];
+
+    function void add(longint edge_number, bit [3:0] request_warp, bit [4:0] source0, bit [4:0] source1,
+                      bit [4:0] source2, bit [15:0] mask, int offset);
+      bit [4:0] source [3] = '{source0, source1, source2};
+      bit [3:0][3:0] reads = '0;
+      bit [7:0] used = 0;
+      for (int operand = 0; operand < 3; operand++) begin
+        bit repeated = 0;
+        for (int earlier = 0; earlier < operand; earlier++) if (source[earlier] == source[operand]) repeated = 1;
+        if (!repeated && mask != 0) reads[source[operand][1:0]] = reads[source[operand][1:0]] + 4'd1;
+      end
+      for (int pair = 0; pair < NUM_SLICES; pair++) if (mask[2*pair +: 2] != 0) used[(pair + offset) % NUM_SLICES] = 1;
+      accepted.push_back(edge_number);
+      warp.push_back(request_warp);
+      pending.push_back(reads);
+      slices.push_back(used);
+      last_grant.push_back(-1);
+      ready.push_back(-1);
+      offered.push_back(-1);
+      transfer.push_back(-1);
+    endfunction
+
+    function int size();
+      return accepted.size();
+    endfunction
+
+    local function int left(int i);
+      return int'(pending[i][0]) + int'(pending[i][1]) + int'(pending[i][2]) + int'(pending[i][3]);
+    endfunction
+
+    // requests are added in acceptance order, so the index is the age
+    function void predict(bit pack_enable, longint ready_from);
+      int count = accepted.size();
+      int remaining = 0;
+      longint k;
+      longint free_from;
+      grants = 0;
+      second_grants = 0;
+      foreach (conflict[b]) conflict[b] = 0;
+      if (count == 0) return;
+
+      // a request competes from the cycle after the edge that follows its acceptance
+      for (int i = 0; i < count; i++) remaining += left(i);
+      k = accepted[0] + 1;
+      while (remaining > 0) begin
+        for (int b = 0; b < 4; b++) begin
+          int first = -1;
+          int second = -1;
+          bit still = 0;
+          for (int i = 0; i < count; i++) begin
+            if (accepted[i] + 1 > k || pending[i][b] == 0) continue;
+            if (first < 0) first = i;
+            else if (second < 0 && pack_enable && (slices[i] & slices[first]) == 0) second = i;
+          end
+          if (first < 0) continue;
+          pending[first][b] = pending[first][b] - 4'd1;
+          last_grant[first] = k;
+          grants++;
+          remaining--;
+          if (second >= 0) begin
+            pending[second][b] = pending[second][b] - 4'd1;
+            last_grant[second] = k;
+            grants++;
+            second_grants++;
+            remaining--;
+          end
+          for (int i = 0; i < count; i++) if (accepted[i] + 1 <= k && pending[i][b] != 0) still = 1;
+          if (still) conflict[b]++;
+        end
+        k++;
+      end
+
+      // one bundle offered at a time, the oldest landed one with no older one of its warp left
+      for (int i = 0; i < count; i++) ready[i] = last_grant[i] < 0 ? accepted[i] : last_grant[i] + 5;
+      free_from = accepted[0];
+      for (int served = 0; served < count; served++) begin
+        longint edge_number = free_from;
+        int chosen = -1;
+        while (chosen < 0) begin
+          for (int i = 0; i < count && chosen < 0; i++) begin
+            bit behind = 0;
+            if (offered[i] >= 0 || ready[i] > edge_number) continue;
+            for (int j = 0; j < i; j++) if (offered[j] < 0 && warp[j] == warp[i]) behind = 1;
+            if (!behind) chosen = i;
+          end
+          if (chosen < 0) edge_number++;
+        end
+        offered[chosen] = edge_number;
+        transfer[chosen] = edge_number + 1 > ready_from ? edge_number + 1 : ready_from;
+        free_from = transfer[chosen];
+      end
+    endfunction
+
+    // collectors still held when request i enters, a bundle giving up its collector the cycle before its offer,
+    // as min(1, NUM_COLLECTORS/4) bundles per cycle at a latency of 6 requires
+    function int held(int i);
+      int count = 0;
+      for (int j = 0; j < i; j++) if (offered[j] - 1 > accepted[i] + 1) count++;
+      return count;
+    endfunction
+  endclass
+
 endpackage

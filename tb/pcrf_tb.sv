@@ -11,7 +11,7 @@ module pcrf_tb;
   localparam int CONTROL_LIMIT = 120;
 
   typedef enum int {GEN_OFF, GEN_CONVERGED, GEN_WORKLOAD, GEN_RANDOM} generator_t;
-  typedef enum int {READY_HIGH, READY_LOW, READY_RANDOM} ready_t;
+  typedef enum int {READY_HIGH, READY_LOW, READY_RANDOM, READY_FROM} ready_t;
   typedef enum int {CFG_IDLE, CFG_WAIT_ACK, CFG_ACKED, CFG_DROP} control_state_t;
 
   // design ports
@@ -118,6 +118,7 @@ module pcrf_tb;
   int beat_percent;
   ready_t ready_mode;
   int ready_percent;
+  longint ready_from;
   bit [15:0] hot_warps;
   int unsigned tag_serial;
   bit [12:0] tag_salt;
@@ -416,6 +417,7 @@ module pcrf_tb;
     case (ready_mode)
       READY_HIGH: bnd_ready = 1;
       READY_LOW: bnd_ready = 0;
+      READY_FROM: bnd_ready = next_edge >= ready_from;
       default: bnd_ready = stimulus.chance(ready_percent);
     endcase
     scan_in = 21'(noise.next());
@@ -1298,6 +1300,348 @@ module pcrf_tb;
     pass();
   endtask
 
+  // arbitration
+
+  logic [31:0] counter_seen [6];
+  bit arbitration_pack;
+  int arbitration_cases;
+  int arbitration_skipped;
+
+  // one lane of every pair stored in a listed slice, alternating between the even and the odd lane
+  function automatic bit [15:0] slice_lanes(bit [3:0] warp, bit [7:0] slices, int phase);
+    int offset = model.offset_value(warp);
+    bit [15:0] mask = 0;
+    for (int pair = 0; pair < 8; pair++)
+      if (slices[(pair + offset) % 8]) mask[2*pair + (pair + phase) % 2] = 1;
+    return mask;
+  endfunction
+
+  // reads of one bank, where fewer than three reads repeat the first register
+  function automatic request_item bank_reads(bit [3:0] warp, int bank, int reads, int row, bit [15:0] mask);
+    bit [4:0] source [3];
+    for (int o = 0; o < 3; o++) source[o] = {3'((row + (o < reads ? o : 0)) % 8), 2'(bank)};
+    return make(warp, source[0], source[1], source[2], mask);
+  endfunction
+
+  task automatic read_counter_changes(output longint change [6]);
+    logic [31:0] value;
+    for (int c = 0; c < 6; c++) begin
+      control_read(c < 4 ? ADDR_CONFLICT + 8'(c) : c == 4 ? ADDR_GRANTS : ADDR_PACKED, value);
+      change[c] = longint'(value - counter_seen[c]);
+      counter_seen[c] = value;
+    end
+  endtask
+
+  // counters are read once for a batch of exact cases
+  longint batch_expected [6];
+  int batch_count;
+  string batch_names;
+
+  task automatic arbitration_flush(bit discard = 0);
+    longint change [6];
+    string names [6] = '{"CONFLICT[0]", "CONFLICT[1]", "CONFLICT[2]", "CONFLICT[3]", "GRANTS", "PACKED"};
+    if (batch_count == 0 && !discard) return;
+    read_counter_changes(change);
+    if (!discard)
+      for (int c = 0; c < 6; c++)
+        if (change[c] != batch_expected[c])
+          fail($sformatf("%s counted %0d over the cases%s, the grant order gives %0d", names[c], change[c], batch_names,
+                         batch_expected[c]));
+    foreach (batch_expected[c]) batch_expected[c] = 0;
+    batch_count = 0;
+    batch_names = "";
+  endtask
+
+  function automatic bit arbitration_fits(pcrf_timing timing);
+    for (int i = 0; i < timing.size(); i++) if (timing.held(i) >= collectors) return 0;
+    return 1;
+  endfunction
+
+  task automatic arbitration_case(string name, request_item items [$], int at [$], int hold);
+    pcrf_timing plan = new;
+    pcrf_timing timing = new;
+    longint base;
+    longint ready_edge;
+    bit planned;
+    int mismatch = -1;
+    string report = "";
+
+    // a case that may find every collector taken is kept out of the batches
+    drain();
+    base = cycle + 4;
+    ready_edge = hold > 0 ? base + hold : 0;
+    foreach (items[i])
+      plan.add(base + at[i], items[i].warp, items[i].source[0], items[i].source[1], items[i].source[2], items[i].mask,
+               model.offset_value(items[i].warp));
+    plan.predict(arbitration_pack, ready_edge);
+    planned = arbitration_fits(plan);
+    if (!planned) begin
+      arbitration_flush();
+      base = cycle + 4;
+      ready_edge = hold > 0 ? base + hold : 0;
+    end
+
+    ready_from = ready_edge;
+    ready_mode = READY_FROM;
+    foreach (items[i]) send(items[i], base + at[i]);
+    foreach (items[i]) wait_offered(items[i]);
+    drain();
+    arbitration_cases++;
+
+    foreach (items[i]) begin
+      if (items[i].record.alternatives != 1) fail($sformatf("bench: %s request %0d has an unsettled offset", name, i));
+      timing.add(items[i].accepted, items[i].warp, items[i].source[0], items[i].source[1], items[i].source[2], items[i].mask,
+                 items[i].record.offset[0]);
+    end
+    timing.predict(arbitration_pack, ready_edge);
+    if (!planned || !arbitration_fits(timing)) begin
+      arbitration_skipped += 1 + (planned ? batch_count : 0);
+      arbitration_flush(1);
+      return;
+    end
+
+    // After back-pressure the bench checks the earliest edge of each bundle and the set of edges used,
+    // because the specification does not say when the block fixes which landed bundle goes first.
+    if (hold > 0) begin
+      longint actual [$];
+      longint predicted [$];
+      foreach (items[i]) begin
+        if (items[i].record.offered < timing.ready[i]) mismatch = i;
+        actual.push_back(items[i].record.offered);
+        predicted.push_back(timing.offered[i]);
+      end
+      actual.sort();
+      predicted.sort();
+      if (mismatch < 0) foreach (actual[i]) if (actual[i] != predicted[i]) mismatch = i;
+    end else begin
+      foreach (items[i]) if (mismatch < 0 && items[i].record.offered != timing.offered[i]) mismatch = i;
+    end
+    if (mismatch >= 0) begin
+      foreach (items[j])
+        report = {report, $sformatf(" [w%0d r%0d r%0d r%0d mask %h accepted %0d offered %0d, expected %0d, earliest %0d]",
+                                    items[j].warp, items[j].source[0], items[j].source[1], items[j].source[2], items[j].mask,
+                                    items[j].accepted, items[j].record.offered, timing.offered[j], timing.ready[j])};
+      fail($sformatf("%s: offer edges differ from the grant order%s;%s", name,
+                     hold > 0 ? $sformatf(" with bnd_ready low until edge %0d", ready_edge) : "", report));
+    end
+
+    for (int b = 0; b < 4; b++) batch_expected[b] += timing.conflict[b];
+    batch_expected[4] += timing.grants;
+    batch_expected[5] += timing.second_grants;
+    batch_names = {batch_names, ", ", name};
+    batch_count++;
+    if (batch_count == 8) arbitration_flush();
+  endtask
+
+  // three requests on one bank, only the first two stored in disjoint slices, in every age order
+  task automatic arbitration_ages();
+    int orders [6][3] = '{'{0, 1, 2}, '{0, 2, 1}, '{1, 0, 2}, '{1, 2, 0}, '{2, 0, 1}, '{2, 1, 0}};
+    for (int bank = 0; bank < 4; bank++)
+      for (int order = 0; order < 6; order++) begin
+        request_item shape [3];
+        request_item items [$];
+        int at [$];
+        shape[0] = bank_reads(4'd1, bank, 3, 0, slice_lanes(4'd1, 8'h0f, bank));
+        shape[1] = bank_reads(4'd2, bank, 1, 3, slice_lanes(4'd2, 8'hf0, bank + 1));
+        shape[2] = bank_reads(4'd3, bank, 2, 4, slice_lanes(4'd3, 8'h3c, order));
+        for (int i = 0; i < 3; i++) begin
+          items.push_back(shape[orders[order][i]]);
+          at.push_back(i * (1 + (order + bank) % 2));
+        end
+        arbitration_case($sformatf("ages bank %0d order %0d", bank, order), items, at, 0);
+      end
+  endtask
+
+  // slice 6 shared or not, with fillers on other banks moving the requests to other collectors
+  task automatic arbitration_slice_six();
+    for (int fillers = 0; fillers + 3 < collectors; fillers++)
+      for (int variant = 0; variant < 6; variant++) begin
+        int bank = (fillers + variant) % 4;
+        int hold = variant < 3 ? 0 : 6 + 4 * fillers;
+        request_item items [$];
+        int at [$];
+        for (int i = 0; i < fillers; i++) begin
+          items.push_back(bank_reads(4'(8 + i), (bank + 1 + i % 3) % 4, 1, i, 16'hffff));
+          at.push_back(i);
+        end
+        items.push_back(bank_reads(4'd4, bank, 3, 0, slice_lanes(4'd4, variant % 3 == 2 ? 8'hc0 : 8'h40, variant)));
+        at.push_back(fillers);
+        items.push_back(bank_reads(4'd5, bank, 1, 3, slice_lanes(4'd5, variant % 3 == 0 ? 8'h3f : 8'h0f, 0)));
+        at.push_back(fillers + 1 + variant % 2);
+        items.push_back(bank_reads(4'd6, bank, 1, 5, slice_lanes(4'd6, 8'h43, 1)));
+        at.push_back(fillers + 2 + variant % 2);
+        arbitration_case($sformatf("slice 6, %0d fillers, variant %0d", fillers, variant), items, at, hold);
+      end
+  endtask
+
+  // three-read requests queued on one bank, later ones taking the collectors they leave
+  task automatic arbitration_staircase();
+    for (int bank = 0; bank < 4; bank++)
+      for (int hogs = 1; hogs < collectors && hogs <= 8; hogs++)
+        for (int delay = 3; delay <= 3 * hogs + 3; delay += 2) begin
+          request_item items [$];
+          int at [$];
+          for (int i = 0; i < hogs; i++) begin
+            items.push_back(bank_reads(4'(i), bank, 3, i, slice_lanes(4'(i), 8'h0f, i)));
+            at.push_back(i);
+          end
+          items.push_back(bank_reads(4'(12 + delay % 4), bank, 1 + delay % 2, 5,
+                                     slice_lanes(4'(12 + delay % 4), (delay / 2) % 3 == 0 ? 8'h3c : 8'hf0, 0)));
+          at.push_back(hogs - 1 + delay);
+          items.push_back(bank_reads(4'd9, bank, 1, 7, slice_lanes(4'd9, 8'hc0, 1)));
+          at.push_back(hogs + delay);
+          arbitration_case($sformatf("staircase bank %0d, %0d hogs, delay %0d", bank, hogs, delay), items, at, 0);
+        end
+  endtask
+
+  // three-read requests queued on one bank, then one disjoint from the youngest of them only
+  task automatic arbitration_youngest();
+    for (int bank = 0; bank < 4; bank++)
+      for (int hogs = 2; hogs <= collectors + 1; hogs++)
+        for (int variant = 0; variant < 4; variant++) begin
+          bit [7:0] common = variant % 2 == 0 ? 8'h0f : 8'hf0;
+          bit [7:0] last = variant % 2 == 0 ? 8'h0f : 8'hc0;
+          request_item items [$];
+          int at [$];
+          for (int i = 0; i < hogs; i++) begin
+            bit [3:0] warp = 4'(i % 8);
+            bit [7:0] slices = i == hogs - 1 ? last : common | ~common & (8'h11 << (i % 4));
+            items.push_back(bank_reads(warp, bank, 3, i, slice_lanes(warp, slices, i)));
+            at.push_back(i);
+          end
+          items.push_back(bank_reads(4'(8 + variant), bank, 1 + variant / 2, 6, slice_lanes(4'(8 + variant), ~common, 0)));
+          at.push_back(hogs + variant / 2);
+          arbitration_case($sformatf("youngest, bank %0d, %0d ahead, variant %0d", bank, hogs, variant), items, at, 0);
+        end
+  endtask
+
+  // most collectors taken, with and without back-pressure, then two disjoint requests
+  task automatic arbitration_occupancy();
+    int holds [4] = '{0, 8, 12, 16};
+    for (int bank = 0; bank < 4; bank++)
+      for (int early = 4; early <= collectors; early++)
+        for (int h = 0; h < 4; h++)
+          for (int delay = 0; delay < 12; delay += 3) begin
+            request_item items [$];
+            int at [$];
+            for (int i = 0; i < early; i++) begin
+              items.push_back(bank_reads(4'(i), bank, 3, i, slice_lanes(4'(i), 8'h4f, i)));
+              at.push_back(i);
+            end
+            items.push_back(bank_reads(4'(12 + h), bank, 1, 5, slice_lanes(4'(12 + h), 8'hb0, 0)));
+            at.push_back(early + delay);
+            items.push_back(bank_reads(4'(8 + h), bank, 1 + delay % 2, 6, slice_lanes(4'(8 + h), 8'h30, 1)));
+            at.push_back(early + delay + 1 + h % 2);
+            arbitration_case($sformatf("occupancy bank %0d, %0d early, hold %0d, delay %0d", bank, early, holds[h], delay),
+                             items, at, holds[h]);
+          end
+  endtask
+
+  function automatic bit [7:0] random_slices();
+    bit [7:0] sets [10] = '{8'h0f, 8'hf0, 8'h3c, 8'hc3, 8'h33, 8'hcc, 8'h55, 8'haa, 8'h40, 8'hbf};
+    case (stimulus.below(4))
+      0: return 8'h01 << stimulus.below(8);
+      1: return 8'(stimulus.word()) | 8'h01 << stimulus.below(8);
+      default: return sets[stimulus.below(10)];
+    endcase
+  endfunction
+
+  // random groups on one or two hot banks, some larger than the collectors under back-pressure
+  task automatic arbitration_random(int count);
+    for (int n = 0; n < count; n++) begin
+      int size = stimulus.range(3, collectors + 2);
+      int hot [2] = '{stimulus.below(4), stimulus.below(4)};
+      int hold = stimulus.chance(50) ? stimulus.range(4, 30) : 0;
+      int warps = stimulus.chance(40) ? 3 : 16;
+      int edge_offset = 0;
+      request_item items [$];
+      int at [$];
+      for (int i = 0; i < size; i++) begin
+        bit [4:0] source [3];
+        bit [3:0] warp = 4'(stimulus.below(warps));
+        for (int o = 0; o < 3; o++)
+          source[o] = {3'(stimulus.below(8)), 2'(stimulus.chance(75) ? hot[stimulus.below(2)] : stimulus.below(4))};
+        items.push_back(make(warp, source[0], source[1], source[2], slice_lanes(warp, random_slices(), i)));
+        at.push_back(edge_offset);
+        edge_offset += stimulus.chance(60) ? 1 : stimulus.range(2, 5);
+      end
+      arbitration_case($sformatf("random group %0d", n), items, at, hold);
+    end
+  endtask
+
+  // random crowds of three-read requests on one bank, then a few later ones
+  task automatic arbitration_crowd(int count);
+    for (int n = 0; n < count; n++) begin
+      int bank = stimulus.below(4);
+      int hogs = stimulus.range(6, 10);
+      int late = stimulus.range(1, 4);
+      int hold = stimulus.chance(50) ? stimulus.range(4, 24) : 0;
+      int edge_offset = 0;
+      request_item items [$];
+      int at [$];
+      for (int i = 0; i < hogs + late; i++) begin
+        bit [3:0] warp = 4'(stimulus.below(stimulus.chance(50) ? 4 : 16));
+        bit [7:0] slices = i < hogs ? 8'h0f | (8'h01 << stimulus.below(8))
+                         : stimulus.chance(70) ? 8'hf0 & ~(8'h01 << stimulus.below(8)) : random_slices();
+        int reads = i < hogs ? 3 : stimulus.range(1, 3);
+        items.push_back(bank_reads(warp, bank, reads, stimulus.below(8), slice_lanes(warp, slices, i)));
+        at.push_back(edge_offset);
+        edge_offset += i < hogs ? 1 : stimulus.range(1, 8);
+      end
+      arbitration_case($sformatf("crowd %0d", n), items, at, hold);
+    end
+  endtask
+
+  task automatic run_arbitration();
+    int random_groups;
+    int crowds;
+    if (!$value$plusargs("groups=%d", random_groups)) random_groups = 120;
+    if (!$value$plusargs("crowds=%d", crowds)) crowds = 60;
+    power_up();
+    for (int w = 0; w < NUM_WARPS; w++) control_write(ADDR_OFFSET + 8'(w), w < 8 ? w : stimulus.below(8));
+    init_registers();
+    arbitration_cases = 0;
+    arbitration_skipped = 0;
+    arbitration_pack = 1;
+    foreach (counter_seen[c]) counter_seen[c] = 0;
+    foreach (batch_expected[c]) batch_expected[c] = 0;
+    batch_count = 0;
+    batch_names = "";
+    clear_counters();
+
+    arbitration_ages();
+    arbitration_slice_six();
+    arbitration_staircase();
+    arbitration_youngest();
+    arbitration_occupancy();
+    arbitration_random(random_groups);
+    arbitration_crowd(crowds);
+
+    // packing off
+    arbitration_flush();
+    control_write(ADDR_CTRL, 0);
+    arbitration_pack = 0;
+    arbitration_ages();
+    arbitration_random(20);
+    arbitration_flush();
+    control_write(ADDR_CTRL, 1);
+    arbitration_pack = 1;
+
+    // after a core reset, from reset offsets and counters
+    for (int round = 0; round < 3; round++) begin
+      arbitration_flush();
+      core_reset_pulse(cycle + 2, 3 + round);
+      wait_core_reset_done();
+      foreach (counter_seen[c]) counter_seen[c] = 0;
+      arbitration_random(12);
+    end
+    arbitration_flush();
+
+    $display("arbitration cases %0d, %0d without exact timing", arbitration_cases, arbitration_skipped);
+    if (arbitration_skipped * 4 > arbitration_cases) fail("bench: fewer than three quarters of the arbitration cases were exact");
+    pass();
+  endtask
+
   // resets
 
   bit background;
@@ -1496,6 +1840,7 @@ module pcrf_tb;
       "hazards": run_hazards();
       "csr": run_csr();
       "resets": run_resets();
+      "arbitration": run_arbitration();
       default: fail($sformatf("unknown test %s", test));
     endcase
   end
