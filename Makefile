@@ -104,6 +104,6 @@ signoff:
 	$(MAKE) --no-print-directory all
 	signoff run -j $(THREADS) signoff/pcrf_slice.toml
 	signoff run -j $(THREADS) signoff/pcrf_top.toml
-	$(MAKE) --no-print-directory check-targets flat-timing scan-sim-slice scan-sim-top xcheck equiv-slice
+	$(MAKE) --no-print-directory check-targets flat-timing scan-sim-slice scan-sim-top xcheck equiv-slice equiv-top
 
 .PHONY: flat-timing signoff

@@ -230,12 +230,18 @@ the oldest being the one accepted first. In each cycle and for each bank:
 * A request with two reads waiting in one bank gets the read of its lowest
   numbered source first. Every source of the request that names the granted
   register is served by the same read.
-* The bundle of the oldest request whose reads have all landed, and that has
-  no older request of its own warp, is offered first.
+* The next bundle for the output is chosen among the requests whose reads
+  have all landed, at the edge where the output stage can take it. The oldest
+  of them with no older request of its own warp is chosen. A chosen bundle is
+  offered after the bundles already in the output stage, so under
+  back-pressure a younger bundle that landed first can leave before an older
+  one of another warp.
 
-A read granted in the cycle after edge ``k`` is sampled by the macros at edge
-``k+1``, and its request's bundle can be offered from edge ``k+5`` at the
-earliest.
+A request accepted at edge ``R`` first competes for reads in the cycle after
+edge ``R+1``. A read granted in the cycle after edge ``k`` is sampled by the
+macros at edge ``k+1``, and its request's bundle can be offered from edge
+``k+5`` at the earliest, and exactly then when the output is free. A request
+leaves the age order at the edge before its bundle is first offered.
 
 Ordering rules
 --------------
