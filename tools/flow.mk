@@ -89,9 +89,10 @@ report-slice:
 
 # timing views and abstract, one session for each corner
 VIEW_STAGE ?= 6_final
-views-slice: $(SLICE_RESULTS)/$(VIEW_STAGE).odb flow/slice/views.tcl
+views-slice: $(SLICE_RESULTS)/$(VIEW_STAGE).odb flow/common/views.tcl
 	for corner in slow fast typical; do \
-	  $(SLICE_FLOW) run RUN_SCRIPT=$(abspath flow/slice/views.tcl) CORNERS=$$corner \
+	  $(SLICE_FLOW) run RUN_SCRIPT=$(abspath flow/common/views.tcl) CORNERS=$$corner \
+	    VIEW_SDC=$(abspath $(pcrf_slice_SDC)) \
 	    VIEW_STAGE=$(VIEW_STAGE) VIEW_DIR=$(abspath build/pcrf_slice/views) \
 	    RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
 	done
