@@ -59,3 +59,13 @@ table.
      - 203 over the derated capacity at global route, closed in detailed route
      - 0
      - 61,032 (die)
+   * - ``top-ir-drop``
+     - (this commit)
+     - top, 8
+     - final, sign-off drop, grid, routing, slack and electrical
+     - +35.3
+     - 0
+     - +8.5
+     - 509 over the derated capacity at global route, closed in detailed route
+     - 0
+     - 61,032 (die)

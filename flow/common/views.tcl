@@ -7,8 +7,8 @@ read_db $::env(RESULTS_DIR)/$::env(VIEW_STAGE).odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 set ::clock_tree_built 1
-set ::env(SLICE_VIEW) 1
-source $::env(SLICE_SDC)
+set ::env(BLOCK_VIEW) 1
+source $::env(VIEW_SDC)
 set_wire_rc -clock -layer M5
 if {$::env(VIEW_STAGE) in {5_route 6_final}} {
   extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
@@ -21,8 +21,9 @@ set_clock_latency -source 0 [all_clocks]
 
 set corner $::env(CORNERS)
 file mkdir $::env(VIEW_DIR)
-write_timing_model -corner $corner -library_name pcrf_slice_$corner \
-  $::env(VIEW_DIR)/pcrf_slice_$corner.lib
+set design $::env(DESIGN_NAME)
+write_timing_model -corner $corner -library_name ${design}_$corner \
+  $::env(VIEW_DIR)/${design}_$corner.lib
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/pcrf_slice.lef
+  write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$design.lef
 }

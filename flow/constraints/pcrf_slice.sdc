@@ -32,8 +32,8 @@ if {$mode eq "func"} {
 
 # drive and load
 # A timing view would count the clock port's driver into every arc, so the
-# views are written with SLICE_VIEW set and no driver on clk.
-if {[info exists ::env(SLICE_VIEW)]} {
+# views are written with BLOCK_VIEW set and no driver on clk.
+if {[info exists ::env(BLOCK_VIEW)]} {
   set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
 } else {
   set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]

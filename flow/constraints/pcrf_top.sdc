@@ -39,7 +39,13 @@ if {$mode eq "func"} {
 }
 
 # drive and load
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The clock driver would be counted into every arc of a timing view, so
+# views are written with BLOCK_VIEW set and no driver on the clocks.
+if {[info exists ::env(BLOCK_VIEW)]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+} else {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # derates

@@ -7,13 +7,46 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # core grid
 # M8 and M9 form the mesh and are the block's supply pins. M7 straps drop
 # from M8 to the rails of the bands and the channel through via stacks, and
-# to the slices' M6 supply straps. The M7 straps keep 2 um from the west
-# and east edges, where the pins are.
+# to the slices' M6 supply straps.
 define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 2.0 \
-  -extend_to_boundary
+
+# M7 straps
+# The slice's abstract gives each of its M6 supply straps a pin shape at
+# either end and one along its length, and the drop analysis draws the
+# slice's current at the centres of those shapes. A pair of M7 straps
+# therefore stands over both ends of the slice, 0.3 um inside it and so
+# clear of its signal pins, and one over its middle. The other pairs are
+# spread evenly between them and out to 2 um from the core's west and
+# east edges, where the pins are. The slices share one column, so any of
+# them gives its edges.
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set core [$block getCoreArea]
+set core_west [expr {[$core xMin] / $dbu}]
+set core_east [expr {[$core xMax] / $dbu}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "pcrf_slice"} { set slice [$inst getBBox] }
+}
+set m7_width 0.544
+set m7_spacing 0.096
+set m7_pair [expr {2 * $m7_width + $m7_spacing}]
+set west_first [expr {$core_west + 2.0 - $m7_width / 2}]
+set slice_first [expr {[$slice xMin] / $dbu + 0.3}]
+set slice_last [expr {[$slice xMax] / $dbu - 0.3 - $m7_pair}]
+set east_last [expr {$core_east - 2.0 + $m7_width / 2 - $m7_pair}]
+set east_pitch [expr {($east_last - $slice_last) / 3}]
+foreach {first pitch count} [list \
+    $west_first [expr {($slice_first - $west_first) / 3}] 3 \
+    $slice_first [expr {($slice_last - $slice_first) / 10}] 11 \
+    [expr {$slice_last + $east_pitch}] $east_pitch 3] {
+  add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing \
+    -pitch [expr {round($pitch * $dbu) / $dbu}] -offset [expr {$first + $m7_width / 2 - $core_west}] \
+    -number_of_straps $count -starts_with POWER -extend_to_boundary
+}
+
+# M8 and M9 straps
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 2.0 \
   -extend_to_boundary
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 4.0 \
