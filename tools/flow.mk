@@ -9,7 +9,7 @@ PNR_TOOL ?= /usr/local/bin/laypnr
 
 # synthesis
 # build/<design>/synth/synth.v, with the log beside it
-build/%/synth/synth.v: tools/synth.tcl $$($$*_RTL) $$($$*_SDC)
+build/%/synth/synth.v: $$(call stamp,tools/synth.tcl $$($$*_RTL) $$($$*_SDC))
 	mkdir -p $(@D)
 	TMPDIR=/tmp FLOW_HOME=$(FLOW_HOME) $(SYNTH_TOOL) tools/synth.tcl $* $(@D) $($*_SDC) $($*_RTL) \
 	  2>&1 | tee $(@D)/synth.log
@@ -30,7 +30,7 @@ SLICE_FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   SYNTH_NETLIST_FILES=$(abspath build/pcrf_slice/synth/synth.v)
 SLICE_FLOORPLAN_SCRIPTS := $(addprefix flow/slice/,macros.tcl tapcell.tcl pdn.tcl pins.tcl scan_swap.tcl)
 
-$(SLICE_RESULTS)/1_synth.odb: build/pcrf_slice/synth/synth.v $(pcrf_slice_SDC)
+$(SLICE_RESULTS)/1_synth.odb: build/pcrf_slice/synth/synth.v $(call stamp,$(pcrf_slice_SDC))
 	mkdir -p $(@D)
 	cp build/pcrf_slice/synth/synth.v $(@D)/1_2_yosys.v
 	cp $(pcrf_slice_SDC) $(@D)/1_2_yosys.sdc
@@ -38,14 +38,14 @@ $(SLICE_RESULTS)/1_synth.odb: build/pcrf_slice/synth/synth.v $(pcrf_slice_SDC)
 
 # A change of flow/slice/config.mk restarts nothing by itself: remove the
 # database of the first stage that it touches.
-$(SLICE_RESULTS)/2_floorplan.odb: $(SLICE_RESULTS)/1_synth.odb $(SLICE_FLOORPLAN_SCRIPTS)
+$(SLICE_RESULTS)/2_floorplan.odb: $(SLICE_RESULTS)/1_synth.odb $(call stamp,$(SLICE_FLOORPLAN_SCRIPTS))
 	$(SLICE_FLOW) do-floorplan
 
 $(SLICE_RESULTS)/3_place.odb: $(SLICE_RESULTS)/2_floorplan.odb \
-  $(addprefix flow/slice/,regions.tcl scan_stitch.tcl release_regions.tcl)
+  $(call stamp,$(addprefix flow/slice/,regions.tcl scan_stitch.tcl release_regions.tcl))
 	$(SLICE_FLOW) do-place
 
-$(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_place.odb flow/slice/cts_setup.tcl flow/slice/cts_repair.tcl
+$(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_place.odb $(call stamp,flow/slice/cts_setup.tcl flow/slice/cts_repair.tcl)
 	$(SLICE_FLOW) do-cts
 
 $(SLICE_RESULTS)/5_1_grt.odb: $(SLICE_RESULTS)/4_cts.odb

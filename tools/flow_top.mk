@@ -9,7 +9,7 @@ TOP_FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) \
   OPENROAD_EXE=$(PNR_TOOL) NUM_CORES=$(TOP_THREADS) \
   SYNTH_NETLIST_FILES=$(abspath build/pcrf_top/synth/synth.v)
-TOP_SCRIPTS := $(TOP_CONFIG) $(pcrf_top_SDC) flow/slice/scan_swap.tcl flow/slice/scan_stitch.tcl \
+TOP_SCRIPTS := flow/top/config.mk $(pcrf_top_SDC) flow/slice/scan_swap.tcl flow/slice/scan_stitch.tcl \
   $(addprefix flow/top/,scan_swap.tcl macros.tcl regions.tcl tapcell.tcl pdn.tcl pins.tcl \
   scan_stitch.tcl layer_rc.tcl)
 TOP_RUN := $(PNR_TOOL) -exit -no_init -threads $(TOP_THREADS)
@@ -61,7 +61,7 @@ top-slice-views: $(TOP_SLICE_VIEWS)
 # crosstalk, which no limit of the sign-off asks for; over the slice column
 # that took 16,000 buffers at global route and overflowed the west band.
 # The setting is kept in the database and holds for every later stage.
-$(TOP_RESULTS)/1_synth.odb: build/pcrf_top/synth/synth.v $(pcrf_top_SDC) $(TOP_SLICE_VIEWS)
+$(TOP_RESULTS)/1_synth.odb: build/pcrf_top/synth/synth.v $(call stamp,$(pcrf_top_SDC) $(TOP_SLICE_VIEWS))
 	mkdir -p $(@D)
 	cp build/pcrf_top/synth/synth.v $(@D)/1_2_yosys.v
 	cp $(pcrf_top_SDC) $(@D)/1_2_yosys.sdc
@@ -69,7 +69,7 @@ $(TOP_RESULTS)/1_synth.odb: build/pcrf_top/synth/synth.v $(pcrf_top_SDC) $(TOP_S
 	echo "read_db $@; set_signoff_parts -noise_cures 0; write_db $@" > $(@D)/1_parts.tcl
 	$(TOP_RUN) $(@D)/1_parts.tcl > $(@D)/1_parts.log 2>&1
 
-$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_SCRIPTS)
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(call stamp,$(TOP_SCRIPTS))
 	$(TOP_FLOW) do-floorplan
 
 # The placed top is the stock flow's placement after its optional timing
@@ -120,7 +120,7 @@ congestion-top: build/pcrf_top/grt/3_grt.odb
 # The GDS takes in the slice's own layout.
 SLICE_GDS := build/pcrf_slice/final/final.gds
 
-$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb flow/top/cts_setup.tcl flow/top/cts_repair.tcl
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(call stamp,flow/top/cts_setup.tcl flow/top/cts_repair.tcl)
 	$(TOP_FLOW) do-cts
 
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb
