@@ -9,6 +9,22 @@ pcrf_top_SDC := flow/constraints/pcrf_top.sdc
 
 all: final-slice views-slice final-top
 
+# content stamps
+# A stage depends on the stamps of its source files, and a stamp is
+# rewritten only when the file's content changes, so a fresh checkout or a
+# touched file redoes nothing that build/ already holds.
+STAMPS := build/stamps
+stamp = $(addprefix $(STAMPS)/,$(addsuffix .sha1,$(1)))
+
+$(STAMPS)/%.sha1: FORCE
+	@mkdir -p $(@D)
+	@sha1sum $* > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+FORCE:
+
+.PHONY: FORCE
+
 include tools/*.mk
 
 # layout pictures
@@ -45,7 +61,7 @@ check-targets-top:
 CI_OUT := build/signoff/ci
 CI_SIGNOFF := signoff run -j $(THREADS)
 
-ci: ci-function ci-flow ci-early ci-layout check-targets ci-equivalence
+ci: ci-function ci-flow ci-early ci-layout ci-targets ci-equivalence
 	@echo "ci: every stage passed"
 
 ci-function:
@@ -58,6 +74,7 @@ ci-flow:
 	$(MAKE) --no-print-directory final-top
 
 ci-early: ci-flow
+	$(MAKE) --no-print-directory build/pcrf_slice/3_place.def build/pcrf_top/3_place.def
 	$(CI_SIGNOFF) signoff/pcrf_slice.toml --early build/pcrf_slice/3_place.def --out $(CI_OUT)/pcrf_slice-early
 	$(CI_SIGNOFF) signoff/pcrf_top.toml --early build/pcrf_top/3_place.def --out $(CI_OUT)/pcrf_top-early
 
@@ -66,7 +83,10 @@ ci-layout: ci-flow
 	$(CI_SIGNOFF) signoff/pcrf_slice.toml --only placement,macros,grid,routing,slack --out $(CI_OUT)/pcrf_slice-layout
 	$(CI_SIGNOFF) signoff/pcrf_top.toml --only placement,macros,grid,routing,slack --out $(CI_OUT)/pcrf_top-layout
 
-.PHONY: ci ci-function ci-flow ci-early ci-layout ci-equivalence
+.PHONY: ci ci-function ci-flow ci-early ci-layout ci-equivalence ci-targets
+
+ci-targets: ci-early
+	$(MAKE) --no-print-directory check-targets
 
 # the last netlist of the flow proved equal to the RTL
 ci-equivalence: ci-flow
