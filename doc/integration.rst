@@ -198,8 +198,8 @@ M9, so it leaves no layer for chip wiring across it. Its supply is taken from
 the M8 and M9 grid. The 3% static drop allowed on each rail is budgeted inside
 the block, so the chip's own drop to the block's grid adds to it. The slice's
 sign-off measured 0.63% (run record slice-n8-layout-and-signoff), and the
-flow's analysis of the top's grid 0.68% at most (run record top-n8-layout).
-The top's sign-off drop check has not been run.
+top's 1.01% on VDD and 0.84% on VSS (run record top-ir-drop), both with the
+supply taken as ideal at the top's M9 straps.
 
 Scan
 ----

@@ -535,7 +535,7 @@ levels add, so the budget is shared between them.
    * - Top
      - Grid to the slice supply pins and the top's cell rails
      - 2%
-     - 0.65% on VDD, 0.68% on VSS (flow's analysis, run record top-n8-layout)
+     - 1.01% on VDD, 0.84% on VSS (sign-off, run record top-ir-drop)
    * - Slice
      - Supply pins to the cells and the macro pins
      - 1%
@@ -543,8 +543,10 @@ levels add, so the budget is shared between them.
 
 The slice's sign-off gives 32.5 mW per slice, of which the four macros take
 29.2 mW, about 7.3 mW each. The macro figure rests on the PDK's typical model
-of the macro, which has no slow or fast corner. The top's own sign-off drop
-check has not been run.
+of the macro, which has no slow or fast corner. The top's M7 straps are placed
+over each end and the middle of every slice, where the slice's M6 supply pin
+shapes take their current, because the drop gathered on those pins between
+straps of a plain pitch (2.38% before, run record top-ir-drop).
 
 Derivations
 -----------
