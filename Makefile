@@ -12,11 +12,12 @@ all: final-slice views-slice final-top
 # content stamps
 # A stage depends on the stamps of its source files, and a stamp is
 # rewritten only when the file's content changes, so a fresh checkout or a
-# touched file redoes nothing that build/ already holds.
+# touched file redoes nothing that build/ already holds. A generated source,
+# such as the slice views the top reads, is made first by its own rule.
 STAMPS := build/stamps
 stamp = $(addprefix $(STAMPS)/,$(addsuffix .sha1,$(1)))
 
-$(STAMPS)/%.sha1: FORCE
+$(STAMPS)/%.sha1: % FORCE
 	@mkdir -p $(@D)
 	@sha1sum $* > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
