@@ -50,7 +50,7 @@ table.
      - 0
      - 3,592 (die)
    * - ``top-n8-layout``
-     - (this commit)
+     - 75723eb
      - top, 8
      - final, sign-off slack and electrical
      - +28.9
@@ -60,7 +60,7 @@ table.
      - 0
      - 61,032 (die)
    * - ``top-ir-drop``
-     - (this commit)
+     - cdb9573
      - top, 8
      - final, sign-off drop, grid, routing, slack and electrical
      - +35.3
@@ -69,3 +69,13 @@ table.
      - 509 over the derated capacity at global route, closed in detailed route
      - 0
      - 61,032 (die)
+   * - ``signoff-both-levels``
+     - c1d42ee
+     - slice, 8, and top, 8
+     - whole sign-off, SIGNOFF PASS at both levels
+     - +21.2 slice, +35.3 top
+     - 0
+     - +10.2 slice, +8.5 top
+     - as in ``top-ir-drop``
+     - 0
+     - 3,592 slice, 61,033 top (die)

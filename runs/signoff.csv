@@ -13,3 +13,20 @@ pcrf_slice,setup_slack_ns,0.021166
 pcrf_slice,synth_cells,6444
 pcrf_slice,timed_endpoints,9550
 pcrf_slice,wire_length_um,80011.3
+pcrf_top,bench_converged_rate_permille,1000
+pcrf_top,bench_latency_cycles,6
+pcrf_top,bench_packed_share_permille,31
+pcrf_top,bench_sustained_rate_permille,998
+pcrf_top,cell_area_um2,3618.03
+pcrf_top,core_area_um2,60844.7
+pcrf_top,die_area_um2,61033.2
+pcrf_top,excepted_endpoints,1236
+pcrf_top,exceptions,8
+pcrf_top,hold_slack_ns,0.008532
+pcrf_top,max_delays_ns,10.952
+pcrf_top,period_ns,0.952
+pcrf_top,power_mw,280.948
+pcrf_top,setup_slack_ns,0.035347
+pcrf_top,synth_cells,17815
+pcrf_top,timed_endpoints,20624
+pcrf_top,wire_length_um,680452
