@@ -26,6 +26,27 @@ FORCE:
 
 .PHONY: FORCE
 
+# late change
+# The frozen sources stay as they are. The patches in eco/ are applied to a
+# copy under build/eco/src, from which the changed RTL, model and bench are
+# read.
+ECO_SRC := build/eco/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_COPIED := $(sort $(wildcard rtl/*.sv macros/*.sv model/*.sv tb/*.sv tb/*.f))
+
+$(ECO_SRC)/applied: $(call stamp,$(ECO_PATCHES) $(ECO_COPIED))
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp --parents $(ECO_COPIED) $(ECO_SRC)
+	for patch in $(ECO_PATCHES); do \
+	  patch -p1 -d $(ECO_SRC) --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	touch $@
+
+eco-src: $(ECO_SRC)/applied
+
+.PHONY: eco-src
+
 include tools/*.mk
 
 # layout pictures

@@ -1,0 +1,418 @@
+diff -ruN a/model/pcrf_model.sv b/model/pcrf_model.sv
+--- a/model/pcrf_model.sv
++++ b/model/pcrf_model.sv
+@@ -9,6 +9,7 @@
+ 
+   localparam bit [7:0] ADDR_CTRL = 8'h00;
+   localparam bit [7:0] ADDR_CONFIG = 8'h01;
++  localparam bit [7:0] ADDR_AGE_LIMIT = 8'h02;
+   localparam bit [7:0] ADDR_OFFSET = 8'h10;
+   localparam bit [7:0] ADDR_CONFLICT = 8'h20;
+   localparam bit [7:0] ADDR_GRANTS = 8'h24;
+@@ -17,6 +18,9 @@
+   localparam int COUNTER_GRANTS = 4;
+   localparam int COUNTER_PACKED = 5;
+ 
++  localparam int AGE_LIMIT_RESET = 4;
++  localparam int AGE_MAX = 7;
++
+   // a counter may show an increment this many edges after the bundle that caused it
+   localparam longint COUNT_LAG = 4;
+ 
+@@ -71,6 +75,7 @@
+     bit [7:0] offset_may [NUM_WARPS];
+     bit [1:0] pack_may;
+     longint pack_last_on;
++    bit [7:0] age_limit_may;
+     int collectors;
+ 
+     longint now;
+@@ -106,6 +111,7 @@
+       foreach (offset_may[w]) offset_may[w] = 8'h01;
+       pack_may = 2'b10;
+       pack_last_on = 0;
++      age_limit_may = 8'h01 << AGE_LIMIT_RESET;
+       collectors = -1;
+       now = 0;
+       serial = 0;
+@@ -148,6 +154,15 @@
+       return $countones(pack_may) == 1;
+     endfunction
+ 
++    function bit age_limit_settled();
++      return $countones(age_limit_may) == 1;
++    endfunction
++
++    function int age_limit_value();
++      for (int v = 0; v < 8; v++) if (age_limit_may[v]) return v;
++      return 0;
++    endfunction
++
+     // result beats
+ 
+     function void result_beat(bit [3:0] warp, bit [4:0] register, bit [511:0] data, bit [15:0] mask);
+@@ -377,9 +392,11 @@
+       end
+       foreach (offset_may[w]) offset_may[w] = 8'h01;
+       set_pack(2'b10);
++      age_limit_may = 8'h01 << AGE_LIMIT_RESET;
+       if (busy) begin
+         busy_reset = 1;
+         if (busy_write && busy_addr == ADDR_CTRL) set_pack(pack_may | (2'b01 << busy_data[0]));
++        if (busy_write && busy_addr == ADDR_AGE_LIMIT) age_limit_may |= 8'h01 << busy_data[2:0];
+         if (busy_write && busy_addr >= ADDR_OFFSET && busy_addr < ADDR_OFFSET + NUM_WARPS)
+           offset_may[busy_addr - ADDR_OFFSET] |= 8'h01 << busy_data[2:0];
+       end
+@@ -420,9 +437,11 @@
+       busy_reset = 0;
+       if (write) begin
+         if (address == ADDR_CTRL) set_pack(pack_may | (2'b01 << data[0]));
++        if (address == ADDR_AGE_LIMIT) age_limit_may |= 8'h01 << data[2:0];
+         if (address >= ADDR_OFFSET && address < ADDR_OFFSET + NUM_WARPS) offset_may[address - ADDR_OFFSET] |= 8'h01 << data[2:0];
+       end else begin
+         if (address == ADDR_CTRL) busy_may = {6'b0, pack_may};
++        if (address == ADDR_AGE_LIMIT) busy_may = age_limit_may;
+         if (address >= ADDR_OFFSET && address < ADDR_OFFSET + NUM_WARPS) busy_may = offset_may[address - ADDR_OFFSET];
+         if (c >= 0) begin
+           busy_lo = clear_lo[c];
+@@ -465,22 +484,25 @@
+ 
+       if (busy_write) begin
+         if (busy_addr == ADDR_CTRL) set_pack(busy_reset ? (2'b10 | (2'b01 << busy_data[0])) : (2'b01 << busy_data[0]));
++        if (busy_addr == ADDR_AGE_LIMIT)
++          age_limit_may = (8'h01 << busy_data[2:0]) | (busy_reset ? 8'h01 << AGE_LIMIT_RESET : 8'h00);
+         if (busy_addr >= ADDR_OFFSET && busy_addr < ADDR_OFFSET + NUM_WARPS)
+           offset_may[busy_addr - ADDR_OFFSET] = (8'h01 << busy_data[2:0]) | (busy_reset ? 8'h01 : 8'h00);
+         if (c >= 0) certain_clear(c, busy_start, now);
+         return 1;
+       end
+ 
+-      if (busy_addr == ADDR_CTRL || (busy_addr >= ADDR_OFFSET && busy_addr < ADDR_OFFSET + NUM_WARPS)) begin
++      if (busy_addr == ADDR_CTRL || busy_addr == ADDR_AGE_LIMIT || (busy_addr >= ADDR_OFFSET && busy_addr < ADDR_OFFSET + NUM_WARPS)) begin
+         bit [7:0] may = busy_may;
+         int width = busy_addr == ADDR_CTRL ? 1 : 3;
+-        if (busy_reset) may |= busy_addr == ADDR_CTRL ? 8'h02 : 8'h01;
++        if (busy_reset) may |= busy_addr == ADDR_CTRL ? 8'h02 : busy_addr == ADDR_AGE_LIMIT ? 8'h01 << AGE_LIMIT_RESET : 8'h01;
+         if ($isunknown(rdata) || (rdata >> width) != 0 || !may[rdata[2:0] & ((1 << width) - 1)]) begin
+           why = $sformatf("read of address %h returned %h, allowed values %b", busy_addr, rdata, may);
+           return 0;
+         end
+         if (!busy_reset) begin
+           if (busy_addr == ADDR_CTRL) set_pack(2'b01 << rdata[0]);
++          else if (busy_addr == ADDR_AGE_LIMIT) age_limit_may = 8'h01 << rdata[2:0];
+           else offset_may[busy_addr - ADDR_OFFSET] = 8'h01 << rdata[2:0];
+         end
+         return 1;
+@@ -571,7 +593,7 @@
+ 
+   endclass
+ 
+-  // Grant order and offer edges as the interface specification, section Arbitration, fixes them.
++  // Grant order and offer edges as the interface specification, sections Arbitration and Age priority, fix them.
+   // It holds for directed runs with non-empty masks, bnd_ready high from one edge on and a free
+   // collector at every acceptance.
+   class pcrf_timing;
+@@ -583,6 +605,9 @@
+     longint ready [$];
+     longint offered [$];
+     longint transfer [$];
++    // urgent while another urgent request stood ahead
++    bit urgent_ahead [$];
++    int order [$];
+     longint grants;
+     longint second_grants;
+     longint conflict [4];
+@@ -606,6 +631,7 @@
+       ready.push_back(-1);
+       offered.push_back(-1);
+       transfer.push_back(-1);
++      urgent_ahead.push_back(0);
+     endfunction
+ 
+     function int size();
+@@ -616,26 +642,52 @@
+       return int'(pending[i][0]) + int'(pending[i][1]) + int'(pending[i][2]) + int'(pending[i][3]);
+     endfunction
+ 
+-    // requests are added in acceptance order, so the index is the age
+-    function void predict(bit pack_enable, longint ready_from);
++    // requests are added in acceptance order, and the age order starts as that order
++    function void predict(bit pack_enable, longint ready_from, int age_limit);
+       int count = accepted.size();
+       int remaining = 0;
++      int entered = 0;
++      int age [] = new[count];
++      bit waits [] = new[count];
++      bit urgent [] = new[count];
++      bit granted [] = new[count];
+       longint k;
+       longint free_from;
+       grants = 0;
+       second_grants = 0;
+       foreach (conflict[b]) conflict[b] = 0;
++      order.delete();
+       if (count == 0) return;
+ 
+       // a request competes from the cycle after the edge that follows its acceptance
+-      for (int i = 0; i < count; i++) remaining += left(i);
++      for (int i = 0; i < count; i++) begin
++        remaining += left(i);
++        age[i] = 0;
++        urgent_ahead[i] = 0;
++      end
+       k = accepted[0] + 1;
+       while (remaining > 0) begin
++        int moved [$];
++        int kept [$];
++
++        // a request accepted at edge k enters behind the reordering at that edge
++        while (entered < count && accepted[entered] <= k) order.push_back(entered++);
++
++        for (int i = 0; i < count; i++) begin
++          waits[i] = accepted[i] + 1 <= k && left(i) > 0;
++          urgent[i] = age_limit != 0 && waits[i] && age[i] >= age_limit - 1;
++          granted[i] = 0;
++        end
++        foreach (order[n])
++          if (urgent[order[n]])
++            for (int m = 0; m < n; m++) if (urgent[order[m]]) urgent_ahead[order[n]] = 1;
++
+         for (int b = 0; b < 4; b++) begin
+           int first = -1;
+           int second = -1;
+           bit still = 0;
+-          for (int i = 0; i < count; i++) begin
++          foreach (order[n]) begin
++            int i = order[n];
+             if (accepted[i] + 1 > k || pending[i][b] == 0) continue;
+             if (first < 0) first = i;
+             else if (second < 0 && pack_enable && (slices[i] & slices[first]) == 0) second = i;
+@@ -643,11 +695,13 @@
+           if (first < 0) continue;
+           pending[first][b] = pending[first][b] - 4'd1;
+           last_grant[first] = k;
++          granted[first] = 1;
+           grants++;
+           remaining--;
+           if (second >= 0) begin
+             pending[second][b] = pending[second][b] - 4'd1;
+             last_grant[second] = k;
++            granted[second] = 1;
+             grants++;
+             second_grants++;
+             remaining--;
+@@ -655,19 +709,27 @@
+           for (int i = 0; i < count; i++) if (accepted[i] + 1 <= k && pending[i][b] != 0) still = 1;
+           if (still) conflict[b]++;
+         end
++
++        // age counts and the reordering at the edge that ends cycle k
++        for (int i = 0; i < count; i++) age[i] = !waits[i] || granted[i] ? 0 : age[i] < AGE_MAX ? age[i] + 1 : AGE_MAX;
++        foreach (order[n]) if (urgent[order[n]]) moved.push_back(order[n]); else kept.push_back(order[n]);
++        order = {moved, kept};
+         k++;
+       end
++      while (entered < count) order.push_back(entered++);
+ 
+-      // one bundle offered at a time, the oldest landed one with no older one of its warp left
++      // One bundle is offered at a time, the first landed one in the age order with no older one of its warp
++      // left. Two landed requests wait no more, so their order is final and the order at the end serves.
+       for (int i = 0; i < count; i++) ready[i] = last_grant[i] < 0 ? accepted[i] : last_grant[i] + 5;
+       free_from = accepted[0];
+       for (int served = 0; served < count; served++) begin
+         longint edge_number = free_from;
+         int chosen = -1;
+         while (chosen < 0) begin
+-          for (int i = 0; i < count && chosen < 0; i++) begin
++          foreach (order[n]) begin
++            int i = order[n];
+             bit behind = 0;
+-            if (offered[i] >= 0 || ready[i] > edge_number) continue;
++            if (chosen >= 0 || offered[i] >= 0 || ready[i] > edge_number) continue;
+             for (int j = 0; j < i; j++) if (offered[j] < 0 && warp[j] == warp[i]) behind = 1;
+             if (!behind) chosen = i;
+           end
+diff -ruN a/tb/pcrf_tb.sv b/tb/pcrf_tb.sv
+--- a/tb/pcrf_tb.sv
++++ b/tb/pcrf_tb.sv
+@@ -1214,6 +1214,7 @@
+     // reset values of every address
+     for (int a = 0; a < 256; a++) control_read(8'(a), value);
+     expect_read(ADDR_CTRL, 1, "CTRL after reset");
++    expect_read(ADDR_AGE_LIMIT, AGE_LIMIT_RESET, "AGE_LIMIT after reset");
+ 
+     // read and write
+     for (int w = 0; w < NUM_WARPS; w++) control_write(ADDR_OFFSET + 8'(w), stimulus.word());
+@@ -1224,11 +1225,18 @@
+     expect_read(ADDR_CTRL, 1, "CTRL written with bit 0 set");
+     control_write(ADDR_CONFIG, ~collectors);
+     expect_read(ADDR_CONFIG, collectors, "CONFIG after a write");
++    control_write(ADDR_AGE_LIMIT, 32'hffff_fff8);
++    expect_read(ADDR_AGE_LIMIT, 0, "AGE_LIMIT written with bits [2:0] clear");
++    for (int limit = 1; limit < 8; limit++) begin
++      control_write(ADDR_AGE_LIMIT, 32'ha5a5_a5a0 | 32'(limit));
++      expect_read(ADDR_AGE_LIMIT, limit, "AGE_LIMIT written");
++    end
++    control_write(ADDR_AGE_LIMIT, AGE_LIMIT_RESET);
+ 
+     // unmapped addresses ignore writes
+     for (int a = 0; a < 256; a++) begin
+       bit [7:0] address = 8'(a);
+-      if (address <= ADDR_CONFIG || (address >= ADDR_OFFSET && address < ADDR_OFFSET + NUM_WARPS) ||
++      if (address <= ADDR_AGE_LIMIT || (address >= ADDR_OFFSET && address < ADDR_OFFSET + NUM_WARPS) ||
+           (address >= ADDR_CONFLICT && address <= ADDR_PACKED)) continue;
+       control_write(address, stimulus.word() | 32'h1);
+     end
+@@ -1368,12 +1376,13 @@
+ 
+     // a case that may find every collector taken is kept out of the batches
+     drain();
++    if (!model.age_limit_settled()) fail($sformatf("bench: AGE_LIMIT unsettled in %s", name));
+     base = cycle + 4;
+     ready_edge = hold > 0 ? base + hold : 0;
+     foreach (items[i])
+       plan.add(base + at[i], items[i].warp, items[i].source[0], items[i].source[1], items[i].source[2], items[i].mask,
+                model.offset_value(items[i].warp));
+-    plan.predict(arbitration_pack, ready_edge);
++    plan.predict(arbitration_pack, ready_edge, model.age_limit_value());
+     planned = arbitration_fits(plan);
+     if (!planned) begin
+       arbitration_flush();
+@@ -1393,7 +1402,7 @@
+       timing.add(items[i].accepted, items[i].warp, items[i].source[0], items[i].source[1], items[i].source[2], items[i].mask,
+                  items[i].record.offset[0]);
+     end
+-    timing.predict(arbitration_pack, ready_edge);
++    timing.predict(arbitration_pack, ready_edge, model.age_limit_value());
+     if (!planned || !arbitration_fits(timing)) begin
+       arbitration_skipped += 1 + (planned ? batch_count : 0);
+       arbitration_flush(1);
+@@ -1642,6 +1651,120 @@
+     pass();
+   endtask
+ 
++  // age priority
++
++  localparam int AGE_OLDER = 4;
++
++  longint age_latency [8][AGE_OLDER + 1];
++  longint age_plain [8][AGE_OLDER + 1];
++  bit age_premise [8][AGE_OLDER + 1];
++
++  // Requests reading three registers of one bank, a diverged one reading it once, then converged ones.
++  // The bound applies where no other urgent request is ahead of the diverged one while it is urgent
++  // and the output is free when it lands, which the model tells.
++  task automatic age_case(int limit, int older);
++    int bank = (limit + older) % 4;
++    int skipped = arbitration_skipped;
++    request_item items [$];
++    int at [$];
++    pcrf_timing timing = new;
++    pcrf_timing plain = new;
++    request_item subject;
++    longint latency;
++    longint predicted;
++    longint plain_latency;
++    bit premise;
++
++    for (int i = 0; i < older; i++) begin
++      items.push_back(bank_reads(4'(i), bank, 3, 2 * i, 16'hffff));
++      at.push_back(i);
++    end
++    subject = bank_reads(4'd8, bank, 1, 7, 16'h0ff0);
++    items.push_back(subject);
++    at.push_back(older);
++    for (int i = 0; i < 2; i++) begin
++      items.push_back(make(4'(12 + i), {3'(i), 2'(bank)}, {3'(i + 2), 2'(bank + 1)}, {3'(i + 4), 2'(bank + 2)}, 16'hffff));
++      at.push_back(older + 1 + i);
++    end
++    arbitration_case($sformatf("age limit %0d, %0d older", limit, older), items, at, 0);
++    if (arbitration_skipped != skipped) fail($sformatf("bench: age limit %0d with %0d older requests has no exact timing", limit, older));
++
++    foreach (items[i]) begin
++      timing.add(items[i].accepted, items[i].warp, items[i].source[0], items[i].source[1], items[i].source[2], items[i].mask,
++                 items[i].record.offset[0]);
++      plain.add(items[i].accepted, items[i].warp, items[i].source[0], items[i].source[1], items[i].source[2], items[i].mask,
++                items[i].record.offset[0]);
++    end
++    timing.predict(arbitration_pack, 0, limit);
++    plain.predict(arbitration_pack, 0, 0);
++    latency = subject.record.offered - subject.accepted;
++    predicted = timing.offered[older] - subject.accepted;
++    plain_latency = plain.offered[older] - subject.accepted;
++    premise = !timing.urgent_ahead[older] && timing.offered[older] == timing.ready[older];
++    age_latency[limit][older] = latency;
++    age_plain[limit][older] = plain_latency;
++    age_premise[limit][older] = premise;
++
++    if (latency > predicted)
++      fail($sformatf("age limit %0d, %0d older: diverged request offered %0d edges after acceptance, the age order gives %0d",
++                     limit, older, latency, predicted));
++    if (limit < 2 && latency != plain_latency)
++      fail($sformatf("age limit %0d, %0d older: diverged request offered %0d edges after acceptance, plain age order gives %0d",
++                     limit, older, latency, plain_latency));
++    if (limit >= 2 && premise && latency > 6 + limit)
++      fail($sformatf("age limit %0d, %0d older: diverged request offered %0d edges after acceptance, the bound is %0d",
++                     limit, older, latency, 6 + limit));
++  endtask
++
++  task automatic run_age();
++    string line;
++    power_up();
++    expect_read(ADDR_AGE_LIMIT, AGE_LIMIT_RESET, "AGE_LIMIT after reset");
++    for (int w = 0; w < NUM_WARPS; w++) control_write(ADDR_OFFSET + 8'(w), w % 8);
++    init_registers();
++    arbitration_cases = 0;
++    arbitration_skipped = 0;
++    arbitration_pack = 1;
++    foreach (counter_seen[c]) counter_seen[c] = 0;
++    foreach (batch_expected[c]) batch_expected[c] = 0;
++    batch_count = 0;
++    batch_names = "";
++    clear_counters();
++
++    // every limit, then crowds and random groups at it
++    for (int limit = 0; limit < 8; limit++) begin
++      arbitration_flush();
++      control_write(ADDR_AGE_LIMIT, limit);
++      for (int older = 1; older <= AGE_OLDER; older++) age_case(limit, older);
++      arbitration_crowd(4);
++      arbitration_random(8);
++    end
++
++    // offer latency of the diverged request, a star where the bound does not apply
++    $display("AGE limit  bound  latency (plain age order) with 1 to %0d older requests", AGE_OLDER);
++    for (int limit = 0; limit < 8; limit++) begin
++      line = $sformatf("AGE %5d  %5s ", limit, limit < 2 ? "-" : $sformatf("%0d", 6 + limit));
++      for (int older = 1; older <= AGE_OLDER; older++)
++        line = {line, $sformatf("  %3d%1s (%0d)", age_latency[limit][older], limit >= 2 && !age_premise[limit][older] ? "*" : " ",
++                                age_plain[limit][older])};
++      $display("%s", line);
++    end
++
++    // the core reset restores the limit
++    arbitration_flush();
++    control_write(ADDR_AGE_LIMIT, 1);
++    core_reset_pulse(cycle + 2, 3);
++    wait_core_reset_done();
++    foreach (counter_seen[c]) counter_seen[c] = 0;
++    expect_read(ADDR_AGE_LIMIT, AGE_LIMIT_RESET, "AGE_LIMIT after a core reset");
++    arbitration_crowd(4);
++    arbitration_flush();
++
++    $display("arbitration cases %0d, %0d without exact timing", arbitration_cases, arbitration_skipped);
++    if (arbitration_skipped * 4 > arbitration_cases) fail("bench: fewer than three quarters of the arbitration cases were exact");
++    pass();
++  endtask
++
+   // resets
+ 
+   bit background;
+@@ -1841,6 +1964,7 @@
+       "csr": run_csr();
+       "resets": run_resets();
+       "arbitration": run_arbitration();
++      "age": run_age();
+       default: fail($sformatf("unknown test %s", test));
+     endcase
+   end
