@@ -15,6 +15,23 @@ build/%/synth/synth.v: $$(call stamp,tools/synth.tcl $$($$*_RTL) $$($$*_SDC))
 	  2>&1 | tee $(@D)/synth.log
 
 synth-slice: build/pcrf_slice/synth/synth.v
+
+# late change
+# The changed top from the patched copy, for the equivalence of the ECO
+# database, and the added logic alone, cut at register pins, whose cells the
+# ECO inserts.
+build/eco/synth/synth.v: $(ECO_SRC)/applied $(call stamp,tools/synth.tcl $(pcrf_top_SDC))
+	mkdir -p $(@D)
+	TMPDIR=/tmp FLOW_HOME=$(FLOW_HOME) $(SYNTH_TOOL) tools/synth.tcl pcrf_top $(@D) $(pcrf_top_SDC) \
+	  $(patsubst %,$(ECO_SRC)/%,$(pcrf_top_RTL)) 2>&1 | tee $(@D)/synth.log
+
+build/eco/delta/synth.v: $(call stamp,tools/synth.tcl eco/pcrf_age_eco.sv rtl/pcrf_pkg.sv flow/constraints/pcrf_age_eco.sdc)
+	mkdir -p $(@D)
+	TMPDIR=/tmp FLOW_HOME=$(FLOW_HOME) $(SYNTH_TOOL) tools/synth.tcl pcrf_age_eco $(@D) \
+	  flow/constraints/pcrf_age_eco.sdc rtl/pcrf_pkg.sv eco/pcrf_age_eco.sv 2>&1 | tee $(@D)/synth.log
+
+synth-eco: build/eco/synth/synth.v build/eco/delta/synth.v
+
 synth-top: build/pcrf_top/synth/synth.v
 
 # layout, slice
@@ -76,7 +93,7 @@ build/pcrf_slice/%.def: $(SLICE_RESULTS)/$$*.odb
 	echo "read_db $<; write_def $@" > $(@D)/write_def.tcl
 	$(PNR_TOOL) -exit -no_init -threads $(THREADS) $(@D)/write_def.tcl
 
-.PHONY: synth-slice synth-top floorplan-slice place-slice cts-slice grt-slice route-slice final-slice
+.PHONY: synth-eco synth-slice synth-top floorplan-slice place-slice cts-slice grt-slice route-slice final-slice
 
 # stage reports: make report-slice STAGE=3_place
 STAGE ?= 3_place
