@@ -243,6 +243,57 @@ macros at edge ``k+1``, and its request's bundle can be offered from edge
 ``k+5`` at the earliest, and exactly then when the output is free. A request
 leaves the age order at the edge before its bundle is first offered.
 
+Age priority
+~~~~~~~~~~~~
+
+The late change gives every collector an age count and adds the
+``AGE_LIMIT`` register (address 0x02, see Registers). Both exist in the block
+as changed by the ECO. The block as frozen at RTL freeze has neither, reads 0
+at 0x02 and keeps the plain age order above.
+
+Every request held in a collector has an age count ``A`` from 0 to 7. A
+request waits in a cycle when at least one of its reads is waiting in some
+bank in that cycle. At each ``clk`` edge, ``A`` becomes 0 during reset, when
+the request did not wait in the cycle that ends at that edge, or when it was
+granted a read in that cycle (a first or a second grant). Otherwise ``A``
+increases by 1 and stops at 7. A request therefore has ``A`` = 0 in the first
+cycle in which it competes.
+
+A request is urgent in a cycle when ``AGE_LIMIT`` is not 0, the request waits
+in that cycle, it is not granted a read in that cycle, and ``A`` >=
+``AGE_LIMIT`` - 1. At the edge that ends the cycle, every urgent request moves
+ahead of every request that was not urgent, in the age order. Urgent requests
+keep their order among themselves, and so do the others. A request accepted at
+that edge still enters as the youngest. The rules above then read "oldest" as
+"first in the age order", for first and second grants and for the choice among
+landed requests of the next bundle. A bundle still leaves only after the
+bundles of every request of its own warp accepted earlier, and everything that
+depends on acceptance order is unchanged, so the age priority changes timing
+and the counters, never data.
+
+With ``AGE_LIMIT`` = 1 every request that waits and is not granted in a cycle
+is urgent in it. A request granted in a cycle then falls behind those that
+waited beside it, so the requests waiting in one bank take turns instead of
+following the plain age order.
+
+With ``AGE_LIMIT`` = L of 2 or more, consider a read of request ``Y`` that is
+not granted in its first L - 1 cycles of waiting. ``Y`` is urgent from the
+next cycle on and moves ahead of every request that is not urgent. Let ``k`` be
+the number of requests that are ahead of ``Y`` at the end of that cycle, are
+urgent in it and wait in the same bank. Each of them falls behind ``Y`` at the
+end of the cycle in which it is granted, so the read is granted at the latest
+L + ``k`` cycles after it first waits. With ``k`` = 0, a request with one read
+has its bundle offered within 6 + L cycles of its acceptance, unless the
+output is stalled, other bundles are offered ahead of it, or a bundle of its
+own warp accepted earlier is still waiting.
+
+Note that the first grant of a bank already goes to the oldest waiting
+request, so a request can only be held up by reads of requests ahead of it.
+The age priority bounds that wait where requests ahead hold the bank with
+several reads. An urgent request can pass a request of its own warp accepted
+earlier. Its bundle still leaves after that request's, so both can leave a
+cycle later than in the plain age order.
+
 Ordering rules
 --------------
 
@@ -291,7 +342,7 @@ beat's sampling edge.
    * - Packing disabled (``CTRL.PACK_EN`` 0)
      - The same data as with packing enabled. Only the rate differs, and
        ``PACKED`` does not count.
-   * - Write to ``CTRL`` or a counter and traffic
+   * - Write to ``CTRL``, ``AGE_LIMIT`` or a counter and traffic
      - The new value takes effect within the window stated for offsets.
    * - Counter increment and write in one cycle
      - The write wins.
@@ -347,6 +398,13 @@ Addresses not listed read 0 and ignore writes. Bits not listed read 0.
      - RO
      - 
      - Bits [3:0]: ``NUM_COLLECTORS``.
+   * - 0x02
+     - ``AGE_LIMIT``
+     - RW
+     - 0x4
+     - Bits [2:0]: the waiting time, in cycles, after which a request moves
+       ahead in the age order (section Age priority). 0 turns the age
+       priority off. Added by the late change.
    * - 0x10 + w
      - ``OFFSET[w]``
      - RW
@@ -370,7 +428,7 @@ Addresses not listed read 0 and ignore writes. Bits not listed read 0.
      - 0x0
      - Counts second grants. Wraps at 2^32. A write clears it.
 
-Addresses 0x02 to 0x0F are kept free for later control registers. A counter
+Addresses 0x03 to 0x0F are kept free for later control registers. A counter
 read returns every event up to two ``clk`` cycles before the read is performed
 in the core, and may include later ones.
 
@@ -397,7 +455,8 @@ that samples it high again.
   edge ``A+2`` to edge ``E+1`` are ignored. Beats from edge ``E+2`` on are
   written.
 * The first request can be accepted at edge ``E+2``.
-* ``CTRL``, ``OFFSET`` and the counters return to their reset values.
+* ``CTRL``, ``AGE_LIMIT``, ``OFFSET`` and the counters return to their reset
+  values, and every age count becomes 0.
   The register file contents are kept.
 * The control port is not reset by ``rst_n``. An access whose acknowledge had
   already been given is unaffected. An access that had not started in the core

@@ -39,7 +39,7 @@ diff -ruN a/rtl/pcrf_collector_ctrl.sv b/rtl/pcrf_collector_ctrl.sv
 +      for (int b = 0; b < BANKS; b++) begin
 +        waits[c] = waits[c] | request_q[b][c];
 +      end
-+      urgent[c] = age_limit != 3'd0 && waits[c] && age_q[c] >= age_limit - 3'd1;
++      urgent[c] = age_limit != 3'd0 && waits[c] && !(|granted_next[c]) && age_q[c] >= age_limit - 3'd1;
 +      if (!waits[c] || |granted_next[c]) begin
 +        age_next[c] = 3'd0;
 +      end else if (age_q[c] == 3'd7) begin

@@ -103,7 +103,7 @@ diff -ruN a/model/pcrf_model.sv b/model/pcrf_model.sv
            else offset_may[busy_addr - ADDR_OFFSET] = 8'h01 << rdata[2:0];
          end
          return 1;
-@@ -571,7 +593,7 @@
+@@ -571,18 +593,22 @@
  
    endclass
  
@@ -112,37 +112,51 @@ diff -ruN a/model/pcrf_model.sv b/model/pcrf_model.sv
    // It holds for directed runs with non-empty masks, bnd_ready high from one edge on and a free
    // collector at every acceptance.
    class pcrf_timing;
-@@ -583,6 +605,9 @@
+     longint accepted [$];
+     bit [3:0] warp [$];
+     bit [3:0][3:0] pending [$];
++    int read_count [$];
+     bit [7:0] slices [$];
+     longint last_grant [$];
      longint ready [$];
      longint offered [$];
      longint transfer [$];
-+    // urgent while another urgent request stood ahead
-+    bit urgent_ahead [$];
++    // urgent requests ahead in a shared bank at the end of the first urgent cycle, -1 if never urgent
++    int urgent_peers [$];
 +    int order [$];
      longint grants;
      longint second_grants;
      longint conflict [4];
-@@ -606,6 +631,7 @@
+@@ -601,11 +627,13 @@
+       accepted.push_back(edge_number);
+       warp.push_back(request_warp);
+       pending.push_back(reads);
++      read_count.push_back(int'(reads[0]) + int'(reads[1]) + int'(reads[2]) + int'(reads[3]));
+       slices.push_back(used);
+       last_grant.push_back(-1);
        ready.push_back(-1);
        offered.push_back(-1);
        transfer.push_back(-1);
-+      urgent_ahead.push_back(0);
++      urgent_peers.push_back(-1);
      endfunction
  
      function int size();
-@@ -616,26 +642,52 @@
+@@ -616,26 +644,53 @@
        return int'(pending[i][0]) + int'(pending[i][1]) + int'(pending[i][2]) + int'(pending[i][3]);
      endfunction
  
 -    // requests are added in acceptance order, so the index is the age
 -    function void predict(bit pack_enable, longint ready_from);
-+    // requests are added in acceptance order, and the age order starts as that order
-+    function void predict(bit pack_enable, longint ready_from, int age_limit);
++    // Requests are added in acceptance order, and the age order starts as that order. A limit written
++    // during the run is given as the limit in force from cycle switch_cycle on.
++    function void predict(bit pack_enable, longint ready_from, int age_limit, int limit_after = 0,
++                          longint switch_cycle = -1);
        int count = accepted.size();
        int remaining = 0;
 +      int entered = 0;
 +      int age [] = new[count];
 +      bit waits [] = new[count];
++      bit [3:0] waiting_banks [] = new[count];
 +      bit urgent [] = new[count];
 +      bit granted [] = new[count];
        longint k;
@@ -158,10 +172,11 @@ diff -ruN a/model/pcrf_model.sv b/model/pcrf_model.sv
 +      for (int i = 0; i < count; i++) begin
 +        remaining += left(i);
 +        age[i] = 0;
-+        urgent_ahead[i] = 0;
++        urgent_peers[i] = -1;
 +      end
        k = accepted[0] + 1;
        while (remaining > 0) begin
++        int limit = switch_cycle >= 0 && k >= switch_cycle ? limit_after : age_limit;
 +        int moved [$];
 +        int kept [$];
 +
@@ -170,12 +185,9 @@ diff -ruN a/model/pcrf_model.sv b/model/pcrf_model.sv
 +
 +        for (int i = 0; i < count; i++) begin
 +          waits[i] = accepted[i] + 1 <= k && left(i) > 0;
-+          urgent[i] = age_limit != 0 && waits[i] && age[i] >= age_limit - 1;
++          for (int b = 0; b < 4; b++) waiting_banks[i][b] = waits[i] && pending[i][b] != 0;
 +          granted[i] = 0;
 +        end
-+        foreach (order[n])
-+          if (urgent[order[n]])
-+            for (int m = 0; m < n; m++) if (urgent[order[m]]) urgent_ahead[order[n]] = 1;
 +
          for (int b = 0; b < 4; b++) begin
            int first = -1;
@@ -187,7 +199,7 @@ diff -ruN a/model/pcrf_model.sv b/model/pcrf_model.sv
              if (accepted[i] + 1 > k || pending[i][b] == 0) continue;
              if (first < 0) first = i;
              else if (second < 0 && pack_enable && (slices[i] & slices[first]) == 0) second = i;
-@@ -643,11 +695,13 @@
+@@ -643,11 +698,13 @@
            if (first < 0) continue;
            pending[first][b] = pending[first][b] - 4'd1;
            last_grant[first] = k;
@@ -201,10 +213,21 @@ diff -ruN a/model/pcrf_model.sv b/model/pcrf_model.sv
              grants++;
              second_grants++;
              remaining--;
-@@ -655,19 +709,27 @@
+@@ -655,19 +712,38 @@
            for (int i = 0; i < count; i++) if (accepted[i] + 1 <= k && pending[i][b] != 0) still = 1;
            if (still) conflict[b]++;
          end
++
++        // a request granted in this cycle is not urgent in it
++        foreach (order[n]) begin
++          int i = order[n];
++          urgent[i] = limit != 0 && waits[i] && !granted[i] && age[i] >= limit - 1;
++          if (urgent[i] && urgent_peers[i] < 0) begin
++            urgent_peers[i] = 0;
++            for (int m = 0; m < n; m++)
++              if (urgent[order[m]] && (waiting_banks[order[m]] & waiting_banks[i]) != 0) urgent_peers[i]++;
++          end
++        end
 +
 +        // age counts and the reordering at the edge that ends cycle k
 +        for (int i = 0; i < count; i++) age[i] = !waits[i] || granted[i] ? 0 : age[i] < AGE_MAX ? age[i] + 1 : AGE_MAX;
@@ -235,7 +258,29 @@ diff -ruN a/model/pcrf_model.sv b/model/pcrf_model.sv
 diff -ruN a/tb/pcrf_tb.sv b/tb/pcrf_tb.sv
 --- a/tb/pcrf_tb.sv
 +++ b/tb/pcrf_tb.sv
-@@ -1214,6 +1214,7 @@
+@@ -818,12 +818,21 @@
+     for (int w = 0; w < NUM_WARPS; w++) control_write(ADDR_OFFSET + 8'(w), stimulus.word());
+   endtask
+ 
++  // a bound of the specification that a run breaks is reported when the run ends
++  string misses [$];
++
++  function automatic void miss(string why);
++    $display("MISS %s", why);
++    misses.push_back(why);
++  endfunction
++
+   task automatic pass();
+     drain();
+     if (control_queue.size() > 0 || current != null) begin
+       while (control_queue.size() > 0 || current != null) @(posedge clk);
+     end
+     $display("edges %0d, requests %0d, bundles %0d, control accesses %0d", cycle, accepted_count, transfers, control_count);
++    if (misses.size() > 0) fail($sformatf("%0d bounds missed, the first: %s", misses.size(), misses[0]));
+     if (accepted_count != transfers + model.dropped + held_dropped)
+       fail($sformatf("%0d requests accepted, %0d bundles taken and %0d dropped by resets", accepted_count, transfers,
+                      model.dropped + held_dropped));
+@@ -1214,6 +1223,7 @@
      // reset values of every address
      for (int a = 0; a < 256; a++) control_read(8'(a), value);
      expect_read(ADDR_CTRL, 1, "CTRL after reset");
@@ -243,7 +288,7 @@ diff -ruN a/tb/pcrf_tb.sv b/tb/pcrf_tb.sv
  
      // read and write
      for (int w = 0; w < NUM_WARPS; w++) control_write(ADDR_OFFSET + 8'(w), stimulus.word());
-@@ -1224,11 +1225,18 @@
+@@ -1224,11 +1234,18 @@
      expect_read(ADDR_CTRL, 1, "CTRL written with bit 0 set");
      control_write(ADDR_CONFIG, ~collectors);
      expect_read(ADDR_CONFIG, collectors, "CONFIG after a write");
@@ -263,7 +308,29 @@ diff -ruN a/tb/pcrf_tb.sv b/tb/pcrf_tb.sv
            (address >= ADDR_CONFLICT && address <= ADDR_PACKED)) continue;
        control_write(address, stimulus.word() | 32'h1);
      end
-@@ -1368,12 +1376,13 @@
+@@ -1267,10 +1284,13 @@
+       control_write(ADDR_GRANTS, 0);
+       control_read(ADDR_GRANTS, value);
+       control_write(ADDR_CONFLICT + 8'(i % 4), 0);
++      control_write(ADDR_AGE_LIMIT, 32'(i));
++      control_read(ADDR_AGE_LIMIT, value);
+       wait_cycles(stimulus.range(5, 60));
+     end
+     drain();
+     control_read(ADDR_GRANTS, value);
++    control_write(ADDR_AGE_LIMIT, AGE_LIMIT_RESET);
+ 
+     // PACK_EN off stops PACKED
+     control_write(ADDR_CTRL, 0);
+@@ -1306,6 +1326,7 @@
+   bit arbitration_pack;
+   int arbitration_cases;
+   int arbitration_skipped;
++  int bound_checks;
+ 
+   // one lane of every pair stored in a listed slice, alternating between the even and the odd lane
+   function automatic bit [15:0] slice_lanes(bit [3:0] warp, bit [7:0] slices, int phase);
+@@ -1368,12 +1389,13 @@
  
      // a case that may find every collector taken is kept out of the batches
      drain();
@@ -278,7 +345,7 @@ diff -ruN a/tb/pcrf_tb.sv b/tb/pcrf_tb.sv
      planned = arbitration_fits(plan);
      if (!planned) begin
        arbitration_flush();
-@@ -1393,7 +1402,7 @@
+@@ -1393,7 +1415,7 @@
        timing.add(items[i].accepted, items[i].warp, items[i].source[0], items[i].source[1], items[i].source[2], items[i].mask,
                   items[i].record.offset[0]);
      end
@@ -287,7 +354,35 @@ diff -ruN a/tb/pcrf_tb.sv b/tb/pcrf_tb.sv
      if (!planned || !arbitration_fits(timing)) begin
        arbitration_skipped += 1 + (planned ? batch_count : 0);
        arbitration_flush(1);
-@@ -1642,6 +1651,120 @@
+@@ -1425,6 +1447,27 @@
+                      hold > 0 ? $sformatf(" with bnd_ready low until edge %0d", ready_edge) : "", report));
+     end
+ 
++    // A request with one read is granted within L + k cycles of its first wait, k counting from its first urgent
++    // cycle. With k 0 and the output never stalled it is offered within 6 + L edges unless a bundle of its warp
++    // accepted earlier still waits.
++    if (model.age_limit_value() >= 2)
++      foreach (items[i]) begin
++        int limit = model.age_limit_value();
++        int peers = timing.urgent_peers[i] < 0 ? 0 : timing.urgent_peers[i];
++        longint bound = timing.accepted[i] + 1 + limit + peers;
++        bit own_waiting = 0;
++        if (timing.read_count[i] != 1) continue;
++        bound_checks++;
++        if (timing.last_grant[i] > bound)
++          miss($sformatf("%s: request %0d (w%0d, accepted %0d) granted in cycle %0d, after %0d with age limit %0d and k %0d",
++                         name, i, items[i].warp, items[i].accepted, timing.last_grant[i], bound, limit, peers));
++        for (int j = 0; j < i; j++) if (items[j].warp == items[i].warp && timing.offered[j] >= timing.ready[i]) own_waiting = 1;
++        if (hold == 0 && timing.urgent_peers[i] == 0 && !own_waiting && items[i].record.offered - items[i].accepted > 6 + limit)
++          miss($sformatf({"%s: request %0d (w%0d, accepted %0d) offered %0d edges after acceptance with k 0, the bound is %0d ",
++                          "(granted in cycle %0d, landed at edge %0d)"}, name, i, items[i].warp, items[i].accepted, items[i].record.offered - items[i].accepted, 6 + limit,
++                         timing.last_grant[i], timing.ready[i]));
++      end
++
+     for (int b = 0; b < 4; b++) batch_expected[b] += timing.conflict[b];
+     batch_expected[4] += timing.grants;
+     batch_expected[5] += timing.second_grants;
+@@ -1642,6 +1685,184 @@
      pass();
    endtask
  
@@ -295,75 +390,141 @@ diff -ruN a/tb/pcrf_tb.sv b/tb/pcrf_tb.sv
 +
 +  localparam int AGE_OLDER = 4;
 +
-+  longint age_latency [8][AGE_OLDER + 1];
-+  longint age_plain [8][AGE_OLDER + 1];
-+  bit age_premise [8][AGE_OLDER + 1];
++  string age_rows [$];
 +
-+  // Requests reading three registers of one bank, a diverged one reading it once, then converged ones.
-+  // The bound applies where no other urgent request is ahead of the diverged one while it is urgent
-+  // and the output is free when it lands, which the model tells.
-+  task automatic age_case(int limit, int older);
-+    int bank = (limit + older) % 4;
-+    int skipped = arbitration_skipped;
-+    request_item items [$];
-+    int at [$];
-+    pcrf_timing timing = new;
-+    pcrf_timing plain = new;
-+    request_item subject;
-+    longint latency;
-+    longint predicted;
-+    longint plain_latency;
-+    bit premise;
-+
++  // requests reading three registers of one bank, a diverged one reading it once, then converged ones
++  function automatic void age_items(int bank, int older, ref request_item items [$], ref int at [$]);
 +    for (int i = 0; i < older; i++) begin
 +      items.push_back(bank_reads(4'(i), bank, 3, 2 * i, 16'hffff));
 +      at.push_back(i);
 +    end
-+    subject = bank_reads(4'd8, bank, 1, 7, 16'h0ff0);
-+    items.push_back(subject);
++    items.push_back(bank_reads(4'd8, bank, 1, 7, 16'h0ff0));
 +    at.push_back(older);
 +    for (int i = 0; i < 2; i++) begin
 +      items.push_back(make(4'(12 + i), {3'(i), 2'(bank)}, {3'(i + 2), 2'(bank + 1)}, {3'(i + 4), 2'(bank + 2)}, 16'hffff));
 +      at.push_back(older + 1 + i);
 +    end
-+    arbitration_case($sformatf("age limit %0d, %0d older", limit, older), items, at, 0);
-+    if (arbitration_skipped != skipped) fail($sformatf("bench: age limit %0d with %0d older requests has no exact timing", limit, older));
++  endfunction
 +
-+    foreach (items[i]) begin
++  function automatic pcrf_timing age_timing(request_item items [$]);
++    pcrf_timing timing = new;
++    foreach (items[i])
 +      timing.add(items[i].accepted, items[i].warp, items[i].source[0], items[i].source[1], items[i].source[2], items[i].mask,
 +                 items[i].record.offset[0]);
-+      plain.add(items[i].accepted, items[i].warp, items[i].source[0], items[i].source[1], items[i].source[2], items[i].mask,
-+                items[i].record.offset[0]);
-+    end
++    return timing;
++  endfunction
++
++  // The read of the diverged request Y is granted within L + k cycles of its first wait, k being the urgent
++  // requests ahead of it in its bank at the end of its first urgent cycle. Its bundle follows 5 edges after the
++  // grant unless the output holds other bundles, which the model counts as queued.
++  task automatic age_case(int limit, int older);
++    int bank = (limit + older) % 4;
++    int skipped = arbitration_skipped;
++    request_item items [$];
++    int at [$];
++    pcrf_timing timing;
++    pcrf_timing plain;
++    request_item subject;
++    longint latency;
++    longint plain_latency;
++    longint queued;
++    int peers;
++    bit own_waiting = 0;
++    string bound = "-";
++    string shown;
++    string name = $sformatf("age limit %0d, %0d older", limit, older);
++
++    age_items(bank, older, items, at);
++    subject = items[older];
++    arbitration_case(name, items, at, 0);
++    if (arbitration_skipped != skipped) fail($sformatf("bench: %s has no exact timing", name));
++
++    timing = age_timing(items);
++    plain = age_timing(items);
 +    timing.predict(arbitration_pack, 0, limit);
 +    plain.predict(arbitration_pack, 0, 0);
 +    latency = subject.record.offered - subject.accepted;
-+    predicted = timing.offered[older] - subject.accepted;
 +    plain_latency = plain.offered[older] - subject.accepted;
-+    premise = !timing.urgent_ahead[older] && timing.offered[older] == timing.ready[older];
-+    age_latency[limit][older] = latency;
-+    age_plain[limit][older] = plain_latency;
-+    age_premise[limit][older] = premise;
++    queued = timing.offered[older] - timing.ready[older];
++    peers = timing.urgent_peers[older] < 0 ? 0 : timing.urgent_peers[older];
++    shown = timing.urgent_peers[older] < 0 ? "-" : $sformatf("%0d", peers);
++    for (int j = 0; j < older; j++) if (items[j].warp == subject.warp && timing.offered[j] >= timing.ready[older]) own_waiting = 1;
 +
-+    if (latency > predicted)
-+      fail($sformatf("age limit %0d, %0d older: diverged request offered %0d edges after acceptance, the age order gives %0d",
-+                     limit, older, latency, predicted));
-+    if (limit < 2 && latency != plain_latency)
-+      fail($sformatf("age limit %0d, %0d older: diverged request offered %0d edges after acceptance, plain age order gives %0d",
-+                     limit, older, latency, plain_latency));
-+    if (limit >= 2 && premise && latency > 6 + limit)
-+      fail($sformatf("age limit %0d, %0d older: diverged request offered %0d edges after acceptance, the bound is %0d",
-+                     limit, older, latency, 6 + limit));
++    if (limit == 0 && latency != plain_latency)
++      miss($sformatf("%s: diverged request offered %0d edges after acceptance, plain age order gives %0d", name, latency,
++                     plain_latency));
++    if (limit >= 2) begin
++      bound = $sformatf("%0d", 6 + limit + peers);
++      if (latency > 6 + limit + peers + queued)
++        miss($sformatf("%s: diverged request offered %0d edges after acceptance, %0d queued, the bound L + k gives %0d", name,
++                       latency, queued, 6 + limit + peers));
++      if (timing.urgent_peers[older] == 0 && !own_waiting && latency > 6 + limit)
++        miss($sformatf("%s: diverged request offered %0d edges after acceptance with k 0, the bound is %0d", name, latency,
++                       6 + limit));
++    end
++    age_rows.push_back($sformatf("AGE %5d %5d %7d %5d %2s %5s %6d", limit, older, latency, plain_latency, shown, bound, queued));
++  endtask
++
++  // The limit is written while a case runs. The write takes effect at some edge from the start of the access
++  // to the acknowledge, so one switch edge in that window, widened by an edge each side, must give every offer
++  // edge and counter.
++  task automatic age_switch_case(int old_limit, int new_limit, int lead);
++    int bank = (old_limit + new_limit + lead) % 4;
++    request_item items [$];
++    int at [$];
++    control_item write;
++    longint base;
++    longint change [6];
++    longint first;
++    longint last;
++    longint agree [$];
++    int differ = 0;
++    string name = $sformatf("age limit %0d written to %0d, lead %0d", old_limit, new_limit, lead);
++
++    arbitration_flush();
++    drain();
++    control_write(ADDR_AGE_LIMIT, old_limit);
++    read_counter_changes(change);
++    age_items(bank, AGE_OLDER, items, at);
++
++    base = cycle + 4;
++    ready_from = 0;
++    ready_mode = READY_FROM;
++    write = control_post(1, ADDR_AGE_LIMIT, new_limit);
++    foreach (items[i]) send(items[i], base + lead + at[i]);
++    foreach (items[i]) wait_offered(items[i]);
++    control_wait_done(write);
++    drain();
++    read_counter_changes(change);
++
++    first = write.begin_cycle;
++    last = write.ack_cycle + 1;
++    for (longint edge_number = first; edge_number <= last; edge_number++) begin
++      pcrf_timing timing = age_timing(items);
++      bit same = 1;
++      timing.predict(arbitration_pack, 0, old_limit, new_limit, edge_number);
++      if (!arbitration_fits(timing)) fail($sformatf("bench: %s has no exact timing", name));
++      foreach (items[i]) if (items[i].record.offered != timing.offered[i]) same = 0;
++      for (int b = 0; b < 4; b++) if (change[b] != timing.conflict[b]) same = 0;
++      if (change[4] != timing.grants || change[5] != timing.second_grants) same = 0;
++      if (same) agree.push_back(edge_number);
++      else differ++;
++    end
++    $display("AGE switch %0d to %0d: first request accepted at %0d, write from %0d to %0d, %0d switch edges agree (%0d to %0d), %0d differ",
++             old_limit, new_limit, items[0].accepted, first, write.ack_cycle, agree.size(),
++             agree.size() > 0 ? agree[0] : -1, agree.size() > 0 ? agree[$] : -1, differ);
++    if (agree.size() == 0) fail($sformatf("%s: no switch edge from %0d to %0d gives the offer edges and counters", name, first, last));
 +  endtask
 +
 +  task automatic run_age();
-+    string line;
++    int switches [6][3] = '{'{0, 2, 0}, '{2, 0, 0}, '{7, 2, 4}, '{2, 7, 4}, '{1, 3, 8}, '{3, 1, 8}};
 +    power_up();
 +    expect_read(ADDR_AGE_LIMIT, AGE_LIMIT_RESET, "AGE_LIMIT after reset");
 +    for (int w = 0; w < NUM_WARPS; w++) control_write(ADDR_OFFSET + 8'(w), w % 8);
 +    init_registers();
 +    arbitration_cases = 0;
 +    arbitration_skipped = 0;
++    bound_checks = 0;
 +    arbitration_pack = 1;
 +    foreach (counter_seen[c]) counter_seen[c] = 0;
 +    foreach (batch_expected[c]) batch_expected[c] = 0;
@@ -380,15 +541,12 @@ diff -ruN a/tb/pcrf_tb.sv b/tb/pcrf_tb.sv
 +      arbitration_random(8);
 +    end
 +
-+    // offer latency of the diverged request, a star where the bound does not apply
-+    $display("AGE limit  bound  latency (plain age order) with 1 to %0d older requests", AGE_OLDER);
-+    for (int limit = 0; limit < 8; limit++) begin
-+      line = $sformatf("AGE %5d  %5s ", limit, limit < 2 ? "-" : $sformatf("%0d", 6 + limit));
-+      for (int older = 1; older <= AGE_OLDER; older++)
-+        line = {line, $sformatf("  %3d%1s (%0d)", age_latency[limit][older], limit >= 2 && !age_premise[limit][older] ? "*" : " ",
-+                                age_plain[limit][older])};
-+      $display("%s", line);
-+    end
++    // offer latency of the diverged request against the plain age order
++    $display("AGE limit older latency plain  k bound queued");
++    foreach (age_rows[i]) $display("%s", age_rows[i]);
++
++    // limit written during traffic
++    foreach (switches[i]) age_switch_case(switches[i][0], switches[i][1], switches[i][2]);
 +
 +    // the core reset restores the limit
 +    arbitration_flush();
@@ -401,6 +559,7 @@ diff -ruN a/tb/pcrf_tb.sv b/tb/pcrf_tb.sv
 +    arbitration_flush();
 +
 +    $display("arbitration cases %0d, %0d without exact timing", arbitration_cases, arbitration_skipped);
++    $display("one-read requests held to the age bound %0d", bound_checks);
 +    if (arbitration_skipped * 4 > arbitration_cases) fail("bench: fewer than three quarters of the arbitration cases were exact");
 +    pass();
 +  endtask
@@ -408,7 +567,7 @@ diff -ruN a/tb/pcrf_tb.sv b/tb/pcrf_tb.sv
    // resets
  
    bit background;
-@@ -1841,6 +1964,7 @@
+@@ -1841,6 +2062,7 @@
        "csr": run_csr();
        "resets": run_resets();
        "arbitration": run_arbitration();

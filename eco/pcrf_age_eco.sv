@@ -75,7 +75,7 @@ module pcrf_age_eco #(
         waits[c] = waits[c] | request_q[b][c];
       end
       granted[c] = |granted_d[3*c +: 3];
-      urgent[c] = !reset && age_limit_q != 3'd0 && waits[c] && age_q[c] >= age_limit_q - 3'd1;
+      urgent[c] = !reset && age_limit_q != 3'd0 && waits[c] && !granted[c] && age_q[c] >= age_limit_q - 3'd1;
       if (!waits[c] || granted[c]) begin
         age_next[c] = 3'd0;
       end else if (age_q[c] == 3'd7) begin
