@@ -19,7 +19,7 @@ bench_plusargs = $(if $(filter random-%,$(1)),+test=random +seed=$(patsubst rand
 # a run passes on exit 0 with BENCH PASS and no BENCH FAIL
 define bench_verdict
 @passed=0; failed=0; \
-	for run in $(BENCH_RUNS); do \
+	for run in $(or $(2),$(BENCH_RUNS)); do \
 	  log=$(BENCH_DIR)/$(1)/$$run.log; \
 	  if [ "$$(cat $$log.rc 2>/dev/null)" = 0 ] && grep -q '^BENCH PASS$$' $$log && ! grep -q 'BENCH FAIL' $$log; then \
 	    passed=$$((passed + 1)); \
@@ -44,6 +44,21 @@ $(BENCH_RUNS:%=bench-poppy-%): bench-poppy-%:
 	  --top $(BENCH_TOP) --seed $(BENCH_SEED) $(call bench_plusargs,$*) \
 	  > $(BENCH_DIR)/poppy/$*.log 2>&1; echo $$? > $(BENCH_DIR)/poppy/$*.log.rc
 	@echo "poppy $*: $$(grep -m1 -h 'BENCH' $(BENCH_DIR)/poppy/$*.log || echo no verdict)"
+
+# the bench of the late change, from the patched copy
+ECO_BENCH_RUNS := $(BENCH_RUNS) age
+
+.PHONY: bench-eco $(ECO_BENCH_RUNS:%=bench-eco-%)
+
+bench-eco: $(ECO_BENCH_RUNS:%=bench-eco-%)
+	$(call bench_verdict,eco,$(ECO_BENCH_RUNS))
+
+$(ECO_BENCH_RUNS:%=bench-eco-%): bench-eco-%: $(ECO_SRC)/applied
+	@mkdir -p $(BENCH_DIR)/eco
+	@cd $(ECO_SRC) && poppy sim -f tb/files.f --threads $(BENCH_THREADS) \
+	  --top $(BENCH_TOP) --seed $(BENCH_SEED) $(call bench_plusargs,$*) \
+	  > $(abspath $(BENCH_DIR))/eco/$*.log 2>&1; echo $$? > $(abspath $(BENCH_DIR))/eco/$*.log.rc
+	@echo "eco $*: $$(grep -m1 -h 'BENCH' $(BENCH_DIR)/eco/$*.log || echo no verdict)"
 
 # Verilator as the sign-off bench check builds it, from a random start
 BENCH_VERILATOR := $(BENCH_DIR)/verilator/obj/bench
