@@ -8,7 +8,7 @@ PIN = re.compile(r"\.(\w+)\s*\(\s*(\{.*?\}|[^()]*?)\s*\)", re.S)
 ASSIGN = re.compile(r"^\s*assign\s+(\S+)\s*=\s*(\S+)\s*;", re.M)
 LOG_LINE = re.compile(r"^scan chain (\d+): (\d+) flops", re.M)
 BUFFER_MASTER = re.compile(r"^(BUF|HB)")
-INVERTER_MASTER = re.compile(r"^INV")
+INVERTER_MASTER = re.compile(r"^(CK)?INV")
 SCAN_MASTER = re.compile(r"^SDFH")
 HEADER_KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "endmodule"}
 
