@@ -52,3 +52,20 @@ to 800 ps, the script failed as it should::
 
   flat func SS setup -123.1 ps hold 24.0 ps
   FAIL flat timing func SS
+
+After the grid change
+---------------------
+
+The run was repeated on the layouts of commit c1d42ee (the top routed again
+after its grid change, the slice as signed off), with the parasitics of the
+whole sign-off runs in the record signoff-both-levels. Every mode and corner
+passes::
+
+  flat func SS setup 34.3 ps hold 34.5 ps
+  flat func FF setup 215.9 ps hold 10.2 ps
+  flat shift SS setup 5466.4 ps hold 36.3 ps
+  flat shift FF setup 5687.7 ps hold 14.1 ps
+
+The functional setup slack rose from +28.9 to +34.3 ps with the new route, and
+the fast-corner hold stayed at +10.2 ps. The top's own sign-off gave +35.3 ps
+setup and +8.5 ps hold, so the flat figures lie within 1 to 2 ps of it.
