@@ -1,11 +1,5 @@
 # timing of a stage at the slow and fast corners
-define_corners slow fast
-foreach library $::env(SLOW_LIBRARIES) {
-  read_liberty -corner slow $library
-}
-foreach library $::env(FAST_LIBRARIES) {
-  read_liberty -corner fast $library
-}
+source [file join [file dirname [info script]] .. common corners.tcl]
 read_db $::env(STAGE_DB)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 
