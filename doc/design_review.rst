@@ -155,3 +155,44 @@ Tests are runs of the top-level testbench, named by their ``+test`` argument.
      - ``+test=resets`` (each reset alone and both together at the minimum
        length, in mid-traffic and in each cycle of a control access),
        ``+test=csr``, four-state reset simulation
+   * - R12
+     - Late change. With the first rule, a request granted in a cycle could
+       still count as urgent in it. Three older requests each holding one bank
+       with three reads and a diverged request with one read in that bank, at
+       ``AGE_LIMIT`` = 4: the oldest urgent request kept the bank for a second
+       grant, and the diverged bundle was offered 11 cycles after acceptance,
+       against 6 + 4.
+     - high
+     - A request granted in a cycle is not urgent in it. The specification
+       gives the general bound (the limit plus one cycle for each urgent
+       request ahead of it in the bank) and the 6 + L bound where none is
+       ahead (interface specification, section Age priority).
+     - ``+test=age`` (every limit from 0 to 7 with one to four older
+       requests, the general bound in every case, limit writes in traffic)
+   * - R13
+     - Late change. The 27 added flops (age counts and ``AGE_LIMIT``) were not
+       on a scan chain, although they steer the age order.
+     - medium
+     - The ECO inserts them as scan flops into chain 17, with an inverter that
+       keeps the chain's polarity, and the chain grows from 961 to 988 flops.
+     - Scan shift simulation of the ECO netlist
+   * - R14
+     - Late change. An urgent request can pass an older request of its own
+       warp. Its bundle still waits for that request's, so both can leave a
+       cycle later than in the plain age order.
+     - low
+     - None. Data and the order of a warp's bundles are unchanged, the cost is
+       at most a cycle in that case, and holding same-warp pairs out of the
+       reordering would add 56 taps on the ordering registers. The
+       specification states the effect.
+     - ``+test=age`` and ``+test=arbitration`` compare every offer edge with
+       the model
+   * - R15
+     - Late change. The first text said that ``AGE_LIMIT`` = 1 leaves the age
+       order unchanged. With the rule of R12, requests waiting in one bank
+       then take turns, and a diverged request behind an older one with three
+       reads was offered after 7 cycles instead of 8.
+     - low
+     - The specification describes the turn-taking at 1 and names 0 as the
+       only value that turns the age priority off.
+     - ``+test=age`` (limit 1 against the model)
