@@ -173,8 +173,9 @@ Tests are runs of the top-level testbench, named by their ``+test`` argument.
      - Late change. The 27 added flops (age counts and ``AGE_LIMIT``) were not
        on a scan chain, although they steer the age order.
      - medium
-     - The ECO inserts them as scan flops into chain 17, with an inverter that
-       keeps the chain's polarity, and the chain grows from 961 to 988 flops.
+     - The ECO inserts them as scan flops into chain 17, which grows from 961
+       to 988 flops. The chain's output polarity follows its flop count, as
+       the interface specification, section Scan, states.
      - Scan shift simulation of the ECO netlist
    * - R14
      - Late change. An urgent request can pass an older request of its own

@@ -361,9 +361,8 @@ puts "placement: [dict size $beside] cells beside the flops that they drive, [ex
 
 # scan
 # The new flops join the chain of the nearest scan flop of the top, ahead of
-# it, in a nearest-neighbour order. Every scan flop inverts, so an odd number
-# of them is followed by an inverter, which keeps the chain's polarity. Each
-# new flop takes the scan enable of the nearest scan flop.
+# it, in a nearest-neighbour order. Each new flop takes the scan enable of the
+# nearest scan flop.
 set start_scan [list]
 foreach inst [$block getInsts] {
   if {[lsearch -exact $new_cells $inst] >= 0} continue
@@ -407,30 +406,16 @@ while {[llength $left]} {
   lassign [$next getLocation] x y
 }
 set link $chain_in
-set index 0
 foreach flop $order {
   [$flop findITerm SI] connect $link
   lassign [$flop getLocation] x y
   set enable [[[nearest_inst $x $y $start_scan] findITerm SE] getNet]
   [$flop findITerm SE] connect $enable
   dict set touched [$enable getName] $enable
-  set link [odb::dbNet_create $block "age_eco_scan_[incr index]"]
-  [$flop findITerm QN] connect $link
-  dict set touched [$link getName] $link
-}
-if {[llength $order] % 2} {
-  set inverter [odb::dbInst_create $block [$db findMaster INVx1_ASAP7_75t_R] age_eco_scan_inverter]
-  lassign [$entry getLocation] x y
-  $inverter setLocation $x $y
-  $inverter setPlacementStatus PLACED
-  lappend new_cells $inverter
-  [$inverter findITerm A] connect $link
-  set link [odb::dbNet_create $block age_eco_scan_out]
-  [$inverter findITerm Y] connect $link
-  dict set touched [$link getName] $link
+  set link [[$flop findITerm QN] getNet]
 }
 $entry_si connect $link
-puts "scan: [llength $order] flops ahead of [$entry getName], [expr {[llength $order] % 2}] inverter"
+puts "scan: [llength $order] flops ahead of [$entry getName]"
 
 # region of the room
 # The room lies inside the collectors' exclusive region, which keeps out
