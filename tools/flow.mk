@@ -106,12 +106,16 @@ report-slice:
 
 # timing views and abstract, one session for each corner
 VIEW_STAGE ?= 6_final
-views-slice: $(SLICE_RESULTS)/$(VIEW_STAGE).odb flow/common/views.tcl
-	for corner in slow fast typical; do \
-	  $(SLICE_FLOW) run RUN_SCRIPT=$(abspath flow/common/views.tcl) CORNERS=$$corner \
-	    VIEW_SDC=$(abspath $(pcrf_slice_SDC)) \
-	    VIEW_STAGE=$(VIEW_STAGE) VIEW_DIR=$(abspath build/pcrf_slice/views) \
+# arguments: the flow's command, stage, sdc, view folder, corners
+define write_views
+	for corner in $(5); do \
+	  $(1) run RUN_SCRIPT=$(abspath flow/common/views.tcl) CORNERS=$$corner \
+	    VIEW_SDC=$(abspath $(3)) VIEW_STAGE=$(2) VIEW_DIR=$(abspath $(4)) \
 	    RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
 	done
+endef
+
+views-slice: $(SLICE_RESULTS)/$(VIEW_STAGE).odb flow/common/views.tcl
+	$(call write_views,$(SLICE_FLOW),$(VIEW_STAGE),$(pcrf_slice_SDC),build/pcrf_slice/views,slow fast typical)
 
 .PHONY: views-slice

@@ -87,4 +87,16 @@ scan-sim-top: $(SCAN_MODELS)
 	  $(if $(wildcard $(SCAN_TOP_LOG)),--log $(SCAN_TOP_LOG)) \
 	  $(if $(wildcard $(SCAN_SLICE_LOG)),--block-log pcrf_slice=$(SCAN_SLICE_LOG)))
 
-.PHONY: scan-sim-slice scan-sim-top
+# the late change's netlist: the top's chain counts, with the count of the
+# chain that took the new flops from the ECO's own log
+SCAN_ECO_NETLIST ?= $(ECO_RESULTS)/6_final.v
+SCAN_ECO_RUN ?= $(SCAN_DIR)/eco-$(SCAN_SIMULATOR)
+
+scan-sim-eco: $(SCAN_MODELS)
+	@test -f $(SCAN_ECO_NETLIST) || { echo "scan shift FAILED: no ECO netlist $(SCAN_ECO_NETLIST)"; exit 1; }
+	$(call scan_run,$(SCAN_ECO_RUN),$(SCAN_SLICE_NETLIST) $(SCAN_ECO_NETLIST),21,SCAN_TOP,--top pcrf_top \
+	  --block pcrf_slice=$(SCAN_SLICE_NETLIST):2 \
+	  --log $(SCAN_TOP_LOG) --log $(ECO_TOP)/eco.log \
+	  $(if $(wildcard $(SCAN_SLICE_LOG)),--block-log pcrf_slice=$(SCAN_SLICE_LOG)))
+
+.PHONY: scan-sim-slice scan-sim-top scan-sim-eco
