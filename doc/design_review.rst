@@ -62,9 +62,9 @@ Tests are runs of the top-level testbench, named by their ``+test`` argument.
      - The macros' own input registers are the write stage. They are driven
        from the result register through the inverse remap, so the path is long
        by construction.
-     - slice-n8-layout-and-signoff, hold check of the sign-off (+10.2 ps at
-       the fast corner over all endpoints, with no figure for the write pins
-       alone), and top-n8-layout (+12.1 ps at sign-off, with 1,743 hold
+     - slice-n8-layout-and-signoff, hold at the 544 write pins at the fast
+       corner (+30.4 ps after the tree, +36.0 ps routed, 651 hold buffers in
+       the slice, 65 of them in front of a write pin), and top-n8-layout (+12.1 ps at sign-off, with 1,743 hold
        buffers after the tree and 1,648 at global route, on the result bus
        inputs and the scan links)
    * - R5

@@ -205,3 +205,24 @@ Open points
   from the crossings and does not fall with the width.
 * The scan chains were traced but not simulated in shift, and the shift mode
   was timed but not searched for crossings.
+
+Hold at the macro write pins
+----------------------------
+
+``make write-hold-slice`` times every write pin of the four macros
+(``wdata_in``, ``wmask_in``, ``waddr_in`` and ``wen_in``, 544 pins) for hold
+at the fast corner in functional mode, after the clock tree with placement
+parasitics and on the routed slice with its extracted SPEF, and counts the
+hold buffers of repair. Inputs are those of commit c1d42ee::
+
+  4_cts:   write pins 544, 544 timed, worst fast-corner hold 30.4 ps at u_bank1.u_macro/wmask_in[45], 0 failing, hold buffers 421, 81 write pins behind one
+  6_final: write pins 544, 544 timed, worst fast-corner hold 36.0 ps at u_bank2.u_macro/wdata_in[30], 0 failing, hold buffers 651, 65 write pins behind one
+
+The worst routed path runs from the slice's result input through four hold
+buffers to the write pin, against the macro's 50 ps hold time and 8 ps of
+uncertainty. The write path is long by construction, as planned, but the
+input budget credits the top with only 20 ps of minimum delay, so repair
+still put hold buffers in front of 65 of the 544 pins. These figures are the
+flow's own timing without the sign-off's 5% OCV, whose hold check passed at
++10.2 ps over all endpoints. Run on the top's database, which holds no macro
+of its own, the script stops with ``no macro write pins found``.
