@@ -382,7 +382,7 @@ diff -ruN a/tb/pcrf_tb.sv b/tb/pcrf_tb.sv
      for (int b = 0; b < 4; b++) batch_expected[b] += timing.conflict[b];
      batch_expected[4] += timing.grants;
      batch_expected[5] += timing.second_grants;
-@@ -1642,6 +1685,184 @@
+@@ -1642,6 +1685,187 @@
      pass();
    endtask
  
@@ -391,6 +391,7 @@ diff -ruN a/tb/pcrf_tb.sv b/tb/pcrf_tb.sv
 +  localparam int AGE_OLDER = 4;
 +
 +  string age_rows [$];
++  longint age_margin = 1000;
 +
 +  // requests reading three registers of one bank, a diverged one reading it once, then converged ones
 +  function automatic void age_items(int bank, int older, ref request_item items [$], ref int at [$]);
@@ -462,6 +463,7 @@ diff -ruN a/tb/pcrf_tb.sv b/tb/pcrf_tb.sv
 +        miss($sformatf("%s: diverged request offered %0d edges after acceptance with k 0, the bound is %0d", name, latency,
 +                       6 + limit));
 +    end
++    if (limit >= 2 && 6 + limit + peers + queued - latency < age_margin) age_margin = 6 + limit + peers + queued - latency;
 +    age_rows.push_back($sformatf("AGE %5d %5d %7d %5d %2s %5s %6d", limit, older, latency, plain_latency, shown, bound, queued));
 +  endtask
 +
@@ -560,6 +562,7 @@ diff -ruN a/tb/pcrf_tb.sv b/tb/pcrf_tb.sv
 +
 +    $display("arbitration cases %0d, %0d without exact timing", arbitration_cases, arbitration_skipped);
 +    $display("one-read requests held to the age bound %0d", bound_checks);
++    $display("FIGURE age_bound_margin_cycles %0d", age_margin);
 +    if (arbitration_skipped * 4 > arbitration_cases) fail("bench: fewer than three quarters of the arbitration cases were exact");
 +    pass();
 +  endtask
@@ -567,7 +570,7 @@ diff -ruN a/tb/pcrf_tb.sv b/tb/pcrf_tb.sv
    // resets
  
    bit background;
-@@ -1841,6 +2062,7 @@
+@@ -1841,6 +2065,7 @@
        "csr": run_csr();
        "resets": run_resets();
        "arbitration": run_arbitration();

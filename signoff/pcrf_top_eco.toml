@@ -81,3 +81,10 @@ reason = "held stable while the core's acknowledge is high; the control side loa
 what = "unread_input"
 names = ["cfg_wdata"]
 reason = "writes use only the bits of the register written (PACK_EN bit 0, AGE_LIMIT and OFFSET bits 2:0); a counter write clears it whatever the data"
+
+# the late change's own target: in the age run, every diverged request is
+# offered within its bound of 6 + AGE_LIMIT + k cycles, k being the urgent
+# requests ahead of it in its bank
+[[goal]]
+figure = "bench_age_bound_margin_cycles"
+min = 0
