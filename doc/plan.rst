@@ -443,6 +443,44 @@ top-n8-layout. The outline, the pins and the placement of the macros and the
 slices are fixed from here. From now on an RTL change needs a reason from a
 report, a review or a failing test, and its commit names that reason.
 
+Late change
+-----------
+
+The age priority of the interface specification, section Age priority, is
+added after sign-off as an ECO on the signed-off top. The frozen RTL, bench
+and layout scripts stay as they are, so that make rebuilds the signed-off
+database. The change is kept as two patches, one to the RTL and one to the
+reference model and bench, which make applies to a copy of the sources. The
+changed RTL is synthesized whole for the equivalence check of the ECO
+database, and its added logic is written a second time as one small module
+cut at register pins, whose synthesized cells the ECO inserts.
+
+The cut follows what the frozen netlist already has. Every added input is the
+output of an existing register (the core's synchronised request and
+acknowledge, the control port's held address, write flag and low three data
+bits, the read requests per bank and the synchronised reset) or the next
+state at an existing flop's D pin (the grants of the cycle). The outputs
+drive the D pins of the 56 ordering flops that hold the ``OLDER`` relation
+and of the low three bits of the control read data register. Because the
+control port holds only three bits of write data, ``AGE_LIMIT`` has three
+bits.
+
+The added logic holds 27 flops, a 3-bit age count for each of the eight
+collectors and the 3-bit ``AGE_LIMIT``, and synthesizes alone to 235 cells.
+Timing repair in the ECO added 225 more cells (run record
+eco-age-priority).
+
+The ECO removes the placement blockage kept for the change (section Room for
+the late change) and puts the added cells there, except the 59 cells that
+drive an existing D pin, which stand beside that flop. Every existing cell is
+locked while the new cells are legalised and repaired, so none moves. The new
+flops take their clock from the nearest leaves of the existing tree, at most
+four to a leaf, and no clock buffer is added. They are scan flops, inserted
+into chain 17 ahead of its nearest flop, which makes that chain 988 flops
+long instead of 961 (section Scan chains gives the frozen counts). The touched nets are routed again incrementally. The outline, the pins,
+the macros and the slices do not change, and the sign-off of the ECO
+database holds them to the signed-off top with a frozen table.
+
 Clocking
 --------
 

@@ -13,4 +13,11 @@ foreach {control value} {
 } {
   lappend options -display_option [list $control $value]
 }
-save_image -resolution 0.2 {*}$options $::env(PNG)
+# a window of the die, in um, at a finer resolution, without the signal
+# routing
+if {[info exists ::env(AREA)]} {
+  lappend options -display_option {Nets/Signal false} -display_option {Nets/Clock false}
+  save_image -area $::env(AREA) -resolution 0.05 {*}$options $::env(PNG)
+} else {
+  save_image -resolution 0.2 {*}$options $::env(PNG)
+}
