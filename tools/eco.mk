@@ -56,7 +56,20 @@ $(ECO_TOP)/reports/6_final_timing_%.txt: $(ECO_RESULTS)/6_final.odb flow/top/rep
 	  STAGE_SPEF=$(ECO_RESULTS)/6_final.spef CLOCK_TREE_BUILT=1 \
 	  PATH_CAUSES=$(abspath tools/path_causes.tcl) $(TOP_RUN) flow/top/report_timing.tcl > $@ 2>&1
 
+# pictures of the whole ECO database and of the room with the west band
+$(ECO_TOP)/final.png: $(ECO_TOP)/final.def flow/top/picture.tcl
+	FLOW_HOME=$(FLOW_HOME) DEF=$< PNG=$@ SLICE_LEF=$(abspath $(filter %.lef,$(TOP_SLICE_VIEWS))) \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(TOP_THREADS) flow/top/picture.tcl \
+	  > $@.log 2>&1
+
+$(ECO_TOP)/final_room.png: $(ECO_TOP)/final.def flow/top/picture.tcl
+	FLOW_HOME=$(FLOW_HOME) DEF=$< PNG=$@ SLICE_LEF=$(abspath $(filter %.lef,$(TOP_SLICE_VIEWS))) \
+	  AREA="0 140 40 210" QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(TOP_THREADS) \
+	  flow/top/picture.tcl > $@.log 2>&1
+
+pictures-eco: $(ECO_TOP)/final.png $(ECO_TOP)/final_room.png
+
 eco-top: $(ECO_TOP)/final.def $(ECO_TOP)/reports/6_final_timing_func.txt \
   $(ECO_TOP)/reports/6_final_timing_shift.txt
 
-.PHONY: eco-top
+.PHONY: eco-top pictures-eco
