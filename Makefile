@@ -7,7 +7,7 @@ pcrf_top_RTL := rtl/pcrf_pkg.sv $(filter-out rtl/pcrf_pkg.sv,$(sort $(wildcard r
                 macros/fakeregfile_128x64.sv
 pcrf_top_SDC := flow/constraints/pcrf_top.sdc
 
-all: final-slice views-slice final-top
+all: final-slice views-slice final-top eco-top
 
 # content stamps
 # A stage depends on the stamps of its source files, and a stamp is
@@ -89,11 +89,15 @@ ci: ci-function ci-flow ci-early ci-layout ci-targets ci-equivalence
 ci-function:
 	$(CI_SIGNOFF) signoff/pcrf_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/pcrf_top-function
 	$(CI_SIGNOFF) signoff/pcrf_slice.toml --only lock,design --out $(CI_OUT)/pcrf_slice-function
+	$(MAKE) --no-print-directory eco-src
+	$(CI_SIGNOFF) signoff/pcrf_top_eco.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/pcrf_top_eco-function
 
-# both levels through detailed routing, the slice's views in between
+# both levels through detailed routing, the slice's views in between, then
+# the late change's ECO on the routed top
 ci-flow:
 	$(MAKE) --no-print-directory final-slice views-slice
 	$(MAKE) --no-print-directory final-top
+	$(MAKE) --no-print-directory eco-top
 
 ci-early: ci-flow
 	$(MAKE) --no-print-directory build/pcrf_slice/3_place.def build/pcrf_top/3_place.def
@@ -104,6 +108,8 @@ ci-early: ci-flow
 ci-layout: ci-flow
 	$(CI_SIGNOFF) signoff/pcrf_slice.toml --only placement,macros,grid,routing,slack --out $(CI_OUT)/pcrf_slice-layout
 	$(CI_SIGNOFF) signoff/pcrf_top.toml --only placement,macros,grid,routing,slack --out $(CI_OUT)/pcrf_top-layout
+	$(CI_SIGNOFF) signoff/pcrf_top_eco.toml --only placement,macros,grid,routing,slack,frozen \
+	  --out $(CI_OUT)/pcrf_top_eco-layout
 
 .PHONY: ci ci-function ci-flow ci-early ci-layout ci-equivalence ci-targets
 
@@ -112,40 +118,48 @@ ci-targets: ci-early
 
 # the last netlist of the flow proved equal to the RTL
 ci-equivalence: ci-flow
-	$(MAKE) --no-print-directory equiv-slice equiv-top
+	$(MAKE) --no-print-directory equiv-slice equiv-top equiv-eco
 
 # flat timing across the hierarchy
 # Both levels' routed netlists with the parasitics that the whole sign-off
 # runs extracted, each slice copy given the slice's, in both modes at the
 # slow and the fast corner.
-FLAT_OUT := build/flat
 FLAT_SLICE_NETLIST := $(SLICE_RESULTS)/6_final.v
-FLAT_TOP_NETLIST := $(TOP_RESULTS)/6_final.v
 
-flat-timing:
-	mkdir -p $(FLAT_OUT)
+# arguments: output folder, the top's netlist, the name of its sign-off run
+define flat_timing
+	mkdir -p $(1)
 	status=0; \
 	for mode in func shift; do \
 	  for corner in SS FF; do \
 	    FLOW_HOME=$(FLOW_HOME) CORNER=$$corner SIGNOFF_MODE=$$mode \
-	      SLICE_NETLIST=$(FLAT_SLICE_NETLIST) TOP_NETLIST=$(FLAT_TOP_NETLIST) \
+	      SLICE_NETLIST=$(FLAT_SLICE_NETLIST) TOP_NETLIST=$(2) \
 	      SLICE_SPEF=build/signoff/pcrf_slice/parasitics/$$corner.spef \
-	      TOP_SPEF=build/signoff/pcrf_top/parasitics/$$corner.spef \
+	      TOP_SPEF=build/signoff/$(3)/parasitics/$$corner.spef \
 	      TOP_SDC=$(pcrf_top_SDC) \
-	      sta -no_splash -exit scripts/flat_timing.tcl > $(FLAT_OUT)/$${mode}_$$corner.log 2>&1 || status=1; \
-	    grep -h -e '^PASS' -e '^FAIL' $(FLAT_OUT)/$${mode}_$$corner.log || { echo "FAIL flat timing $$mode $$corner: no verdict"; status=1; }; \
+	      sta -no_splash -exit scripts/flat_timing.tcl > $(1)/$${mode}_$$corner.log 2>&1 || status=1; \
+	    grep -h -e '^PASS' -e '^FAIL' $(1)/$${mode}_$$corner.log || { echo "FAIL flat timing $$mode $$corner: no verdict"; status=1; }; \
 	  done; \
 	done; \
 	exit $$status
+endef
+
+flat-timing:
+	$(call flat_timing,build/flat,$(TOP_RESULTS)/6_final.v,pcrf_top)
+
+flat-timing-eco:
+	$(call flat_timing,build/flat_eco,$(ECO_RESULTS)/6_final.v,pcrf_top_eco)
 
 # sign-off
-# Every level from a clean checkout to GDS, the sign-off command at each
-# level (the slice first, since the top's levels check reads its run), then
-# the project's own checks.
+# Every level from a clean checkout to GDS and the late change's ECO, the
+# sign-off command at each level (the slice first, since the top's levels
+# check reads its run) and on the ECO database, then the project's own checks.
 signoff:
 	$(MAKE) --no-print-directory all
 	signoff run -j $(THREADS) signoff/pcrf_slice.toml
 	signoff run -j $(THREADS) signoff/pcrf_top.toml
-	$(MAKE) --no-print-directory check-targets flat-timing scan-sim-slice scan-sim-top xcheck equiv-slice equiv-top
+	signoff run -j $(THREADS) signoff/pcrf_top_eco.toml
+	$(MAKE) --no-print-directory check-targets flat-timing flat-timing-eco scan-sim-slice scan-sim-top \
+	  scan-sim-eco xcheck xcheck-eco equiv-slice equiv-top equiv-eco
 
-.PHONY: flat-timing signoff
+.PHONY: flat-timing flat-timing-eco signoff
