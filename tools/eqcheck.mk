@@ -49,13 +49,14 @@ EQUIV_TOP := build/pcrf_top/equiv
 EQUIV_TOP_NETLIST := build/pcrf_top/orfs/results/asap7/pcrf_top/base/6_final.v
 EQUIV_TOP_RTL := $(filter-out rtl/pcrf_sram_128x64.sv macros/fakeregfile_128x64.sv,$(pcrf_top_RTL))
 
-equiv-top: $(EQUIV_TOP_NETLIST) $(EQUIV_TOP_RTL) tools/drop_outputs.py
-	rm -rf $(EQUIV_TOP)
-	mkdir -p $(EQUIV_TOP)/in
+# arguments: folder, netlist, RTL files
+define equiv_top
+	rm -rf $(1)
+	mkdir -p $(1)/in
 	TMPDIR=/tmp gatesyn ref --top pcrf_top $(addprefix --lib ,$(EQUIV_LIBS)) \
 	  --blackbox pcrf_slice --remove-port scan_out \
-	  --findings $(EQUIV_TOP)/findings.txt -o $(EQUIV_TOP)/in/ref.v $(EQUIV_TOP_RTL)
-	python3 tools/drop_outputs.py $(EQUIV_TOP_NETLIST) $(EQUIV_TOP)/in/net.v scan_out
+	  --findings $(1)/findings.txt -o $(1)/in/ref.v $(3)
+	python3 tools/drop_outputs.py $(2) $(1)/in/net.v scan_out
 	( echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
@@ -71,8 +72,18 @@ equiv-top: $(EQUIV_TOP_NETLIST) $(EQUIV_TOP_RTL) tools/drop_outputs.py
 	  echo "threads: $(EQUIV_THREADS)"; \
 	  echo "budget_wall_s: 1200"; \
 	  echo "report_json: report.json"; \
-	  echo "log_file: eqcheck.log" ) > $(EQUIV_TOP)/job.yaml
-	cd $$(realpath $(EQUIV_TOP)) && /usr/bin/time -f "eqcheck: %e s, %M KB" eqcheck --config job.yaml \
+	  echo "log_file: eqcheck.log" ) > $(1)/job.yaml
+	cd $$(realpath $(1)) && /usr/bin/time -f "eqcheck: %e s, %M KB" eqcheck --config job.yaml \
 	  2>&1 | tee run.log
+endef
 
-.PHONY: equiv-slice equiv-top
+equiv-top: $(EQUIV_TOP_NETLIST) $(EQUIV_TOP_RTL) tools/drop_outputs.py
+	$(call equiv_top,$(EQUIV_TOP),$(EQUIV_TOP_NETLIST),$(EQUIV_TOP_RTL))
+
+# the ECO database against the patched RTL
+EQUIV_ECO_NETLIST := $(ECO_RESULTS)/6_final.v
+
+equiv-eco: $(ECO_SRC)/applied tools/drop_outputs.py
+	$(call equiv_top,build/pcrf_top_eco/equiv,$(EQUIV_ECO_NETLIST),$(addprefix $(ECO_SRC)/,$(EQUIV_TOP_RTL)))
+
+.PHONY: equiv-slice equiv-top equiv-eco

@@ -84,7 +84,7 @@ $(BENCH_RUNS:%=bench-verilator-%): bench-verilator-%: $(BENCH_VERILATOR)
 XCHECK_DIR := build/xcheck
 XCHECK_LIST ?= $(BENCH_LIST)
 
-.PHONY: xcheck
+.PHONY: xcheck xcheck-eco
 
 xcheck:
 	@mkdir -p $(XCHECK_DIR)
@@ -93,3 +93,12 @@ xcheck:
 	@grep -h -e '^XCHECK' -e '^edges' $(XCHECK_DIR)/xcheck.log || echo "xcheck: no verdict"
 	@[ "$$(cat $(XCHECK_DIR)/xcheck.log.rc)" = 0 ] && grep -q '^XCHECK PASS$$' $(XCHECK_DIR)/xcheck.log \
 	  && ! grep -q 'XCHECK FAIL' $(XCHECK_DIR)/xcheck.log
+
+# the same from the late change's patched copy
+xcheck-eco: $(ECO_SRC)/applied
+	@mkdir -p $(XCHECK_DIR)
+	@cd $(ECO_SRC) && poppy sim -f tb/files.f tb/xcheck_tb.sv --threads $(BENCH_THREADS) --top xcheck_tb \
+	  > $(abspath $(XCHECK_DIR))/xcheck_eco.log 2>&1; echo $$? > $(abspath $(XCHECK_DIR))/xcheck_eco.log.rc
+	@grep -h -e '^XCHECK' -e '^edges' $(XCHECK_DIR)/xcheck_eco.log || echo "xcheck-eco: no verdict"
+	@[ "$$(cat $(XCHECK_DIR)/xcheck_eco.log.rc)" = 0 ] && grep -q '^XCHECK PASS$$' $(XCHECK_DIR)/xcheck_eco.log \
+	  && ! grep -q 'XCHECK FAIL' $(XCHECK_DIR)/xcheck_eco.log
