@@ -79,3 +79,13 @@ table.
      - as in ``top-ir-drop``
      - 0
      - 3,592 slice, 61,033 top (die)
+   * - ``eco-age-priority``
+     - e5c5ffd
+     - top, 8, ECO
+     - ECO on the signed-off top, whole sign-off, SIGNOFF PASS
+     - +24.1
+     - 0
+     - +7.7
+     - incremental route of 883 nets
+     - 0
+     - 61,033 (die, unchanged)
