@@ -57,8 +57,8 @@ stopped.
    * - ``rst_n``
      - ``clk``
      - 3 ``clk`` edges
-     - request queue, collectors, bundle output, ``CTRL``, ``OFFSET`` and the
-       counters
+     - request queue, collectors, bundle output, ``CTRL``, ``AGE_LIMIT``,
+       ``OFFSET`` and the counters
      - register file contents, control port
    * - ``cfg_rst_n``
      - ``cfg_clk``
@@ -209,7 +209,9 @@ The block has 21 scan chains, inserted after synthesis. Chains ``2s`` and
 ``clk`` flops and chain 20 through its ``cfg_clk`` flops. Each chain holds
 flops of one clock, and the synchroniser flops are in no chain. The chains
 hold 46 to 994 flops, as measured in the run record top-n8-layout, and the
-design plan, section Scan chains, gives the length of each. The scan flops
+design plan, section Scan chains, gives the length of each. The late change's
+ECO adds its 27 flops to chain 17, which then holds 988 (run record
+eco-age-priority). The scan flops
 have only an inverted output, so a chain of odd length returns its input
 inverted.
 
@@ -221,7 +223,11 @@ by the functional constraints.
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout with the installed tools.
+``make handoff`` builds every view from a clean checkout with the installed
+tools into ``build/handoff``. The block is delivered as changed by the late
+change (files named ``pcrf_top_eco``). The signed-off database from before the
+change is delivered beside it (files named ``pcrf_top``) and has the same
+outline and pins.
 
 .. list-table::
    :header-rows: 1
@@ -229,22 +235,33 @@ The Makefile builds every view from a clean checkout with the installed tools.
    * - View
      - Contents
    * - GDS
-     - Merged layout of ``pcrf_top`` with its eight slices. The PDK has no
-       layout for ``fakeregfile_128x64``, so each macro is an empty cell of
-       that name.
+     - Merged layout of ``pcrf_top`` with its eight slices, before and after
+       the ECO, and of ``pcrf_slice``. The PDK has no layout for
+       ``fakeregfile_128x64``, so each macro is an empty cell of that name.
+   * - ECO database
+     - The routed database of the ECO, from which its GDS, netlist and views
+       are written.
    * - LEF
      - Abstract of ``pcrf_top``: outline, pins with their layers,
        obstructions on the signal layers, and ``VDD`` and ``VSS`` on the M8 and
        M9 grid.
    * - Liberty
      - Timing model of ``pcrf_top`` in the functional mode at the slow and the
-       fast corner.
+       fast corner, each written in a session of its own.
    * - Netlist
      - Verilog netlist of the routed top and of the slice, with scan chains.
    * - SPEF
-     - Parasitics of the routed top and of the slice at each corner.
+     - Parasitics of the routed top and of the slice. One set of RC rules
+       serves both corners.
    * - SDC
      - Constraints of the functional and the shift mode, as used for sign-off.
+   * - Pin order
+     - ``pcrf_top_pins.csv``: every signal pin with its edge, its position
+       along that edge from the north or west end, its layer and its place,
+       read from the ECO's DEF.
+   * - Figures
+     - ``signoff_figures.csv``: the figures that the sign-off runs recorded
+       for the slice, the top and the ECO.
 
 The PDK provides only a typical model of ``fakeregfile_128x64`` (0.7 V, 25 C),
 with no slow or fast corner. Every figure that rests on it is an estimate: the
