@@ -29,6 +29,7 @@ handoff: final-top views-top eco-top views-eco
 	cp $(pcrf_top_SDC) $(HANDOFF)/pcrf_top.sdc
 	cp build/pcrf_slice/final/final.gds $(HANDOFF)/pcrf_slice.gds
 	cp $(SLICE_RESULTS)/6_final.v $(HANDOFF)/pcrf_slice.v
+	cp $(SLICE_RESULTS)/6_final.spef $(HANDOFF)/pcrf_slice.spef
 	python3 scripts/pin_order.py $(ECO_TOP)/final.def $(HANDOFF)/pcrf_top_pins.csv
 	cp runs/signoff.csv $(HANDOFF)/signoff_figures.csv
 	ls -l $(HANDOFF)
