@@ -62,9 +62,13 @@ Open and listed:
 
 - Utilisation of 38.5% placed and 39.1% routed against 56%, set by the
   bands' wiring and the 2:1 outline (`signoff/pending`).
-- Two mutants survive that, by reasoning, change nothing at the ports: one
-  on inactive lanes in the frozen top's run, and one on the choice of the
-  lowest free collector in the ECO's run. Neither has a test.
+- Mutants that survive and that, by reasoning rather than proof, change
+  nothing at the ports, so no test has been written for them: in the top's
+  and the ECO's runs, one bit of the choice of the lowest free collector
+  stuck at 0 (it changes only which collector takes a request); in the
+  slice's run, a read-enable register stuck at 1 and a read gate's test
+  enable stuck at 1 (the read data register then loads in every cycle,
+  which costs power but holds the same data when the collectors take it).
 - An urgent request can pass an older request of its own warp and make both
   leave a cycle later (design review, row R14), which the specification
   states.
