@@ -7,7 +7,11 @@ pcrf_top_RTL := rtl/pcrf_pkg.sv $(filter-out rtl/pcrf_pkg.sv,$(sort $(wildcard r
                 macros/fakeregfile_128x64.sv
 pcrf_top_SDC := flow/constraints/pcrf_top.sdc
 
-all: final-slice views-slice final-top eco-top
+# The top is made by a make of its own, which finds the slice's views that the
+# first one wrote.
+all:
+	$(MAKE) --no-print-directory final-slice views-slice
+	$(MAKE) --no-print-directory final-top eco-top
 
 # content stamps
 # A stage depends on the stamps of its source files, and a stamp is
@@ -94,10 +98,7 @@ ci-function:
 
 # both levels through detailed routing, the slice's views in between, then
 # the late change's ECO on the routed top
-ci-flow:
-	$(MAKE) --no-print-directory final-slice views-slice
-	$(MAKE) --no-print-directory final-top
-	$(MAKE) --no-print-directory eco-top
+ci-flow: all
 
 ci-early: ci-flow
 	$(MAKE) --no-print-directory build/pcrf_slice/3_place.def build/pcrf_top/3_place.def
@@ -159,6 +160,7 @@ signoff:
 	signoff run -j $(THREADS) signoff/pcrf_slice.toml
 	signoff run -j $(THREADS) signoff/pcrf_top.toml
 	signoff run -j $(THREADS) signoff/pcrf_top_eco.toml
+	$(MAKE) --no-print-directory build/pcrf_slice/3_place.def build/pcrf_top/3_place.def
 	$(MAKE) --no-print-directory check-targets flat-timing flat-timing-eco scan-sim-slice scan-sim-top \
 	  scan-sim-eco xcheck xcheck-eco equiv-slice equiv-top equiv-eco
 
