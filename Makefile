@@ -159,6 +159,7 @@ signoff:
 	$(MAKE) --no-print-directory all
 	signoff run -j $(THREADS) signoff/pcrf_slice.toml
 	signoff run -j $(THREADS) signoff/pcrf_top.toml
+	$(MAKE) --no-print-directory eco-src synth-eco
 	signoff run -j $(THREADS) signoff/pcrf_top_eco.toml
 	$(MAKE) --no-print-directory build/pcrf_slice/3_place.def build/pcrf_top/3_place.def
 	$(MAKE) --no-print-directory check-targets flat-timing flat-timing-eco scan-sim-slice scan-sim-top \
