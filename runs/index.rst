@@ -89,3 +89,13 @@ table.
      - incremental route of 883 nets
      - 0
      - 61,033 (die, unchanged)
+   * - ``make-signoff-clean``
+     - c9293fc
+     - slice, top and ECO, from a clean checkout
+     - ``make signoff`` to the end, SIGNOFF PASS at every level
+     - +21.2 slice, +35.3 top, +24.1 ECO
+     - 0
+     - +10.2 slice, +8.5 top, +7.7 ECO
+     - as in the records above
+     - 0
+     - unchanged

@@ -20,7 +20,9 @@ registers.
 The design is signed off. The frozen design gave SIGNOFF PASS at both levels
 in the whole runs of the run record `runs/signoff-both-levels.rst` (layouts of
 commit c1d42ee), and the late change's ECO database gave SIGNOFF PASS in the
-run of `runs/eco-age-priority.rst` (commit e5c5ffd). Times are at the slow
+run of `runs/eco-age-priority.rst` (commit e5c5ffd). `make signoff` from a
+clean checkout repeats all three with the same figures and passes the
+project's own checks (`runs/make-signoff-clean.rst`, commit c9293fc). Times are at the slow
 corner (SS, 0.63 V, 100 C, 5% OCV) for setup and at the fast corner for hold.
 Figures on paths through the SRAM macros, power and IR drop rest on the
 macros' typical-only view and are estimates.
