@@ -57,15 +57,12 @@ $(ECO_TOP)/reports/6_final_timing_%.txt: $(ECO_RESULTS)/6_final.odb flow/top/rep
 	  PATH_CAUSES=$(abspath tools/path_causes.tcl) $(TOP_RUN) flow/top/report_timing.tcl > $@ 2>&1
 
 # pictures of the whole ECO database and of the room with the west band
-$(ECO_TOP)/final.png: $(ECO_TOP)/final.def flow/top/picture.tcl
-	FLOW_HOME=$(FLOW_HOME) DEF=$< PNG=$@ SLICE_LEF=$(abspath $(filter %.lef,$(TOP_SLICE_VIEWS))) \
-	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(TOP_THREADS) flow/top/picture.tcl \
-	  > $@.log 2>&1
+$(ECO_TOP)/final_room.png: PICTURE_AREA := 0 140 40 210
 
-$(ECO_TOP)/final_room.png: $(ECO_TOP)/final.def flow/top/picture.tcl
+$(ECO_TOP)/final.png $(ECO_TOP)/final_room.png: $(ECO_TOP)/final.def flow/top/picture.tcl
 	FLOW_HOME=$(FLOW_HOME) DEF=$< PNG=$@ SLICE_LEF=$(abspath $(filter %.lef,$(TOP_SLICE_VIEWS))) \
-	  AREA="0 140 40 210" QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(TOP_THREADS) \
-	  flow/top/picture.tcl > $@.log 2>&1
+	  $(if $(PICTURE_AREA),AREA="$(PICTURE_AREA)") QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init -threads $(TOP_THREADS) flow/top/picture.tcl > $@.log 2>&1
 
 pictures-eco: $(ECO_TOP)/final.png $(ECO_TOP)/final_room.png
 

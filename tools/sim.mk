@@ -86,19 +86,19 @@ XCHECK_LIST ?= $(BENCH_LIST)
 
 .PHONY: xcheck xcheck-eco
 
-xcheck:
+# arguments: source folder, its file list, log name
+define xcheck_run
 	@mkdir -p $(XCHECK_DIR)
-	@poppy sim -f $(XCHECK_LIST) tb/xcheck_tb.sv --threads $(BENCH_THREADS) --top xcheck_tb \
-	  > $(XCHECK_DIR)/xcheck.log 2>&1; echo $$? > $(XCHECK_DIR)/xcheck.log.rc
-	@grep -h -e '^XCHECK' -e '^edges' $(XCHECK_DIR)/xcheck.log || echo "xcheck: no verdict"
-	@[ "$$(cat $(XCHECK_DIR)/xcheck.log.rc)" = 0 ] && grep -q '^XCHECK PASS$$' $(XCHECK_DIR)/xcheck.log \
-	  && ! grep -q 'XCHECK FAIL' $(XCHECK_DIR)/xcheck.log
+	@cd $(1) && poppy sim -f $(2) tb/xcheck_tb.sv --threads $(BENCH_THREADS) --top xcheck_tb \
+	  > $(abspath $(XCHECK_DIR))/$(3).log 2>&1; echo $$? > $(abspath $(XCHECK_DIR))/$(3).log.rc
+	@grep -h -e '^XCHECK' -e '^edges' $(XCHECK_DIR)/$(3).log || echo "$(3): no verdict"
+	@[ "$$(cat $(XCHECK_DIR)/$(3).log.rc)" = 0 ] && grep -q '^XCHECK PASS$$' $(XCHECK_DIR)/$(3).log \
+	  && ! grep -q 'XCHECK FAIL' $(XCHECK_DIR)/$(3).log
+endef
+
+xcheck:
+	$(call xcheck_run,.,$(XCHECK_LIST),xcheck)
 
 # the same from the late change's patched copy
 xcheck-eco: $(ECO_SRC)/applied
-	@mkdir -p $(XCHECK_DIR)
-	@cd $(ECO_SRC) && poppy sim -f tb/files.f tb/xcheck_tb.sv --threads $(BENCH_THREADS) --top xcheck_tb \
-	  > $(abspath $(XCHECK_DIR))/xcheck_eco.log 2>&1; echo $$? > $(abspath $(XCHECK_DIR))/xcheck_eco.log.rc
-	@grep -h -e '^XCHECK' -e '^edges' $(XCHECK_DIR)/xcheck_eco.log || echo "xcheck-eco: no verdict"
-	@[ "$$(cat $(XCHECK_DIR)/xcheck_eco.log.rc)" = 0 ] && grep -q '^XCHECK PASS$$' $(XCHECK_DIR)/xcheck_eco.log \
-	  && ! grep -q 'XCHECK FAIL' $(XCHECK_DIR)/xcheck_eco.log
+	$(call xcheck_run,$(ECO_SRC),tb/files.f,xcheck_eco)
