@@ -87,3 +87,11 @@ min = 850
 [[goal]]
 figure = "bench_latency_cycles"
 max = 7
+
+# outline, fixed at RTL freeze: a 2:1 rectangle at 56% starting utilisation,
+# counting the cells of every level and the 32 macros (23,411 um2 placed,
+# 23,811 um2 routed) over the core; the die adds one row at the bottom and
+# the top and five sites at each side
+[[goal]]
+figure = "die_area_um2"
+max = 42750

@@ -17,7 +17,10 @@ registers.
 
 ## Targets and results
 
-The design is signed off. The frozen design gave SIGNOFF PASS at both levels
+The design is not signed off: the outline misses its target (die area at most
+42,750 um2 against 61,033 um2), and the design is not signed off while any
+target misses. Before that goal was locked, the frozen design gave SIGNOFF
+PASS at both levels
 in the whole runs of the run record `runs/signoff-both-levels.rst` (layouts of
 commit c1d42ee), and the late change's ECO database gave SIGNOFF PASS in the
 run of `runs/eco-age-priority.rst` (commit e5c5ffd). `make signoff` from a
@@ -38,7 +41,7 @@ macros' typical-only view and are estimates.
 | 0.85 bundles per cycle on the sustained workload | 998 per mille, 3.1% of grants packed | 998 per mille | met |
 | Late change: wait bounded by the threshold plus the latency | | age run: every diverged request within 6 + `AGE_LIMIT` + k cycles, least margin 0 | met |
 | Late change: outline, pins and macro placement identical | | frozen check: 0 cells moved or removed, pins, order and outline equal | met |
-| Outline 2:1 | die 174.69 x 349.38 um | unchanged | met |
+| Outline 2:1, die area at most 42,750 um2 | die 174.69 x 349.38 um, 61,033 um2 | unchanged | 2:1 met, area missed, listed |
 | Starting utilisation 56% | 39.1% by the plan's measure (`runs/top-n8-layout.rst`) | | miss, listed |
 | About 84,000 cells | 69,337 at `NUM_COLLECTORS` = 8, the end of the range | 69,459 | corrected in the plan |
 | Signal routing M1 to M7, power on M8 and M9 | top signals M2 to M7, grid M7 to M9; slice M2 to M6 | unchanged | met |
@@ -62,8 +65,9 @@ order and the figures to `build/handoff`.
 
 Open and listed:
 
-- Utilisation of 38.5% placed and 39.1% routed against 56%, set by the
-  bands' wiring and the 2:1 outline (`signoff/pending`).
+- Die area of 61,033 um2 against 42,750 um2 at both the top and the ECO,
+  and with it a utilisation of 38.5% placed and 39.1% routed against 56%,
+  set by the bands' wiring and the 2:1 outline (`signoff/pending`).
 - Mutants that survive and that, by reasoning rather than proof, change
   nothing at the ports, so no test has been written for them: in the top's
   and the ECO's runs, one bit of the choice of the lowest free collector
