@@ -474,15 +474,15 @@ foreach row $rows {
     [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
 }
 if {$level eq "slice"} {
-  set wanted [expr {125 * $row_height}]
+  set wanted [expr {128 * $row_height}]
   set config_die [config_box DIE_AREA]
   set config_height [expr {[lindex $config_die 3] - [lindex $config_die 1]}]
   set figure "[um $die_width] x [um $die_height] um, $row_count rows"
   set inset [expr {[lindex $row_box 1] - [$die yMin]}]
-  set passed [expr {$die_height == $wanted && $config_height == $wanted && $row_count == 123 &&
+  set passed [expr {$die_height == $wanted && $config_height == $wanted && $row_count == 126 &&
                     $inset == $row_height}]
   if {!$passed} {
-    append figure ", wanted a die of 125 rows ([um $wanted] um) in the DEF and the flow settings, with 123 rows one row in from its bottom and top"
+    append figure ", wanted a die of 128 rows ([um $wanted] um) in the DEF and the flow settings, with 126 rows one row in from its bottom and top"
   }
   report outline $passed $figure
 } else {
@@ -770,8 +770,7 @@ if {$level eq "slice"} {
 }
 
 # room for the late change
-# 230 um2 of cells at 60% density take about 380 um2, 19 um of the 20 um
-# band.
+# The late change added 50.7 um2 of cells; the room must hold 90 um2 at 60%.
 if {$level eq "top"} {
   set column_west [expr {[dict size $slices] ? [[[lindex [dict values $slices] 0] getBBox] xMin] : [$die xMax]}]
   set middle [expr {($core_y0 + $core_y1) / 2}]
@@ -818,7 +817,7 @@ if {$level eq "top"} {
     if {[llength $inside]} {
       append figure ", inside region [join [lsort -unique $inside] ", "]"
     }
-    report late_change_room [expr {$free >= 380.0 * $dbu * $dbu}] $figure
+    report late_change_room [expr {$free >= 150.0 * $dbu * $dbu}] $figure
   }
 }
 

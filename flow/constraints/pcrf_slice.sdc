@@ -40,6 +40,10 @@ if {[info exists ::env(BLOCK_VIEW)]} {
 }
 set_load 4 [all_outputs]
 
+# The scan outputs of the northern slices run up to 200 um to the top's pins
+# on the south edge, so they are sized for a long wire.
+set_load 25 [get_ports {scan_out[*]}]
+
 # derates
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

@@ -34,13 +34,14 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* \
                                  DFFHQx4* DFFLQx4* DFFASRHQNx1*
 
 # floorplan
-# One macro row tall (125 rows of 0.27 um). The width holds four macros,
-# two channels and the collectors, with the rows 60% full after placement
-# (1,346 um2 of cells at 8 collectors). The core leaves the bottom and top
-# rows of the die empty, so that the edge rails and the vias on them stay
-# inside the outline.
-export DIE_AREA = 0 0 106.434 33.75
-export CORE_AREA = 0 0.27 106.434 33.48
+# 128 rows of 0.27 um, so that slices abut on the top's 32-row grid, with
+# 126 rows of cells one row inside the outline. The width holds four
+# macros, two channels and the collectors, with the rows 74% full after
+# placement (1,340 um2 of cells at 8 collectors). The core leaves the
+# bottom and top rows of the die empty, so that the edge rails and the vias
+# on them stay inside the outline.
+export DIE_AREA = 0 0 90.72 34.56
+export CORE_AREA = 0 0.27 90.72 34.29
 export MACRO_PLACEMENT_TCL = $(SLICE_DIR)/macros.tcl
 export TAPCELL_TCL = $(SLICE_DIR)/tapcell.tcl
 export PDN_TCL = $(SLICE_DIR)/pdn.tcl
@@ -55,7 +56,7 @@ export REMOVE_ABC_BUFFERS = 1
 # The regions hook buffers the ports itself. Timing-driven placement would
 # drop those buffers, and the buffers that it adds belong to no region and
 # are pushed out into the channels, so setup is repaired after the tree.
-export PLACE_DENSITY = 0.66
+export PLACE_DENSITY = 0.82
 export PRE_GLOBAL_PLACE_TCL = $(SLICE_DIR)/regions.tcl
 export DONT_BUFFER_PORTS = 1
 export GPL_TIMING_DRIVEN = 0

@@ -94,10 +94,10 @@ set upper_controls [concat \
 
 place_group {scan_in[0] scan_out[0]} 0.0 4.0 5.0
 place_group $write_low 0.0 9.4 14.0
-place_group {clk} 0.0 14.0 14.6
-place_group $write_high 0.0 14.6 19.0
+place_group {clk} 0.0 14.0 15.0
+place_group $write_high 0.0 15.0 19.0
 place_group $addresses 0.0 19.0 23.0
-place_group $upper_controls 0.0 23.0 33.75
+place_group $upper_controls 0.0 23.0 [expr {[$die yMax] / $dbu}]
 
 # east edge
-place_group [bus_bits $block out_data] $die_width 0.0 33.75
+place_group [bus_bits $block out_data] $die_width 0.0 [expr {[$die yMax] / $dbu}]

@@ -41,17 +41,23 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* \
                                  DFFHQx4* DFFLQx4* DFFASRHQNx1*
 
 # outline
-# The bands set the width: 538 sites west and 721 east, from the vertical
-# wires that cross the middle of each band in the global route, and one
-# slice (1,971 sites). The height is twice the width. The core keeps one
-# row free at the bottom and the top and a few sites at the sides, so that
-# the edge rails stay inside the die and the slices' rails meet rails of
-# their own kind.
-export DIE_AREA = 0 0 174.69 349.38
-export CORE_AREA = 0.108 0.27 174.528 349.11
-export WEST_BAND_SITES = 538
+# The specification's outline, 2:1 at 56%: a die of 2,705 sites by 1,082
+# rows. The slice takes 1,680 sites and the bands the rest, 437 west and
+# 583 east, shared by the vertical wires that cross the middle of each band
+# in the routed top. The core keeps one row free at the bottom and the top
+# and a few sites at the sides, so that the edge rails stay inside the die
+# and the slices' rails meet rails of their own kind.
+export DIE_AREA = 0 0 146.07 292.14
+export CORE_AREA = 0.108 0.27 145.908 291.87
+export WEST_BAND_SITES = 437
 export CHANNEL_ROWS = 10
 export SLICE_ORIENTATIONS = R0
+
+# The slices abut, 128 rows apart, and start on core row 11 or 32 rows from
+# it. The M6 tracks are shifted to suit, since with the platform's the first
+# start lies on row 31 and the column overruns the core.
+export SLICE_START_ROW = 11
+override export MAKE_TRACKS = $(TOP_DIR)/tracks.tcl
 
 # floorplan hooks
 export POST_FLOORPLAN_TCL = $(TOP_DIR)/scan_swap.tcl
@@ -83,6 +89,11 @@ export TOP_SDC = $(SDC_FILE)
 # signals up to M7; M8 and M9 carry the grid
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# The bands' vertical layers are derated by a tenth only. At the platform's
+# quarter the global route of this outline overflowed by 16,000 tracks in
+# the bands, and the detailed route still closed it without a violation.
+export FASTROUTE_TCL = $(TOP_DIR)/fastroute.tcl
 
 # layout
 # The GDS takes in the slice's layout; its macros have no layout of their

@@ -17,10 +17,11 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 # either end and one along its length, and the drop analysis draws the
 # slice's current at the centres of those shapes. A pair of M7 straps
 # therefore stands over both ends of the slice, 0.3 um inside it and so
-# clear of its signal pins, and one over its middle. The other pairs are
-# spread evenly between them and out to 2 um from the core's west and
-# east edges, where the pins are. The slices share one column, so any of
-# them gives its edges.
+# clear of its signal pins, and one over its middle; the others are spread
+# evenly between them. The bands hold one pair each, 2 um from the core's
+# edge, where the pins are: a pair inside a band took its via stacks' share
+# of the vertical tracks that the band's wires need. The slices share one
+# column, so any of them gives its edges.
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set core [$block getCoreArea]
@@ -36,14 +37,11 @@ set west_first [expr {$core_west + 2.0 - $m7_width / 2}]
 set slice_first [expr {[$slice xMin] / $dbu + 0.3}]
 set slice_last [expr {[$slice xMax] / $dbu - 0.3 - $m7_pair}]
 set east_last [expr {$core_east - 2.0 + $m7_width / 2 - $m7_pair}]
-set east_pitch [expr {($east_last - $slice_last) / 3}]
-foreach {first pitch count} [list \
-    $west_first [expr {($slice_first - $west_first) / 3}] 3 \
-    $slice_first [expr {($slice_last - $slice_first) / 10}] 11 \
-    [expr {$slice_last + $east_pitch}] $east_pitch 3] {
-  add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing \
-    -pitch [expr {round($pitch * $dbu) / $dbu}] -offset [expr {$first + $m7_width / 2 - $core_west}] \
-    -number_of_straps $count -starts_with POWER -extend_to_boundary
+set slice_pitch [expr {round(($slice_last - $slice_first) / 10 * $dbu) / $dbu}]
+foreach {first count pitch} [list $west_first 1 2.0 $slice_first 11 $slice_pitch $east_last 1 2.0] {
+  add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $pitch \
+    -offset [expr {$first + $m7_width / 2 - $core_west}] -number_of_straps $count -starts_with POWER \
+    -extend_to_boundary
 }
 
 # M8 and M9 straps

@@ -121,11 +121,10 @@ set channel [odb::dbBlockage_create $block $west_edge $channel_bottom $east_edge
 $channel setSoft
 
 # room for the late change
-# About 1,500 cells of age counters and a threshold register join the
-# collector control later. A placement blockage of 8.5 by 45 um in its
-# region, beside the arbiter, keeps 380 um2 free for them, room for 230 um2
-# of cells at 60% density. It is removed with the change; the outline, pins
-# and slices stay.
-odb::dbBlockage_create $block [micron 4.5] [expr {$middle - [micron 22.5]}] \
-  [micron 13.0] [expr {$middle + [micron 22.5]}]
-puts "late change room: 8.5 x 45 um at mid height"
+# The late change's ECO added 460 cells of 50.7 um2. A placement blockage of
+# 8.5 by 18 um in the collector region, beside the arbiter, keeps 153 um2
+# free for them, room for 92 um2 of cells at 60% density. It is removed
+# with the change; the outline, pins and slices stay.
+odb::dbBlockage_create $block [micron 4.5] [expr {$middle - [micron 9]}] \
+  [micron 13.0] [expr {$middle + [micron 9]}]
+puts "late change room: 8.5 x 18 um at mid height"
