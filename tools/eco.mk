@@ -57,7 +57,7 @@ $(ECO_TOP)/reports/6_final_timing_%.txt: $(ECO_RESULTS)/6_final.odb flow/top/rep
 	  PATH_CAUSES=$(abspath tools/path_causes.tcl) $(TOP_RUN) flow/top/report_timing.tcl > $@ 2>&1
 
 # pictures of the whole ECO database and of the room with the west band
-$(ECO_TOP)/final_room.png: PICTURE_AREA := 0 140 40 210
+$(ECO_TOP)/final_room.png: PICTURE_AREA := 0 115 40 180
 
 $(ECO_TOP)/final.png $(ECO_TOP)/final_room.png: $(ECO_TOP)/final.def flow/top/picture.tcl
 	FLOW_HOME=$(FLOW_HOME) DEF=$< PNG=$@ SLICE_LEF=$(abspath $(filter %.lef,$(TOP_SLICE_VIEWS))) \
