@@ -126,8 +126,17 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(call stamp,flow/top/cts_s
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb
 	$(TOP_FLOW) do-5_1_grt
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
-	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+# The detailed route is repaired on extracted parasitics before fill: the
+# global route underestimates the writeback wires to the far slices, which
+# then missed setup by up to 54 ps and the slew limit on a few pins.
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(call stamp,tools/routed_repair.tcl)
+	$(TOP_FLOW) do-5_2_route
+	FLOW_HOME=$(FLOW_HOME) STAGE_DB=$(TOP_RESULTS)/5_2_route.odb STAGE_OUT=$(TOP_RESULTS)/5_2_route.odb \
+	  STAGE_SDC=$(abspath $(pcrf_top_SDC)) SETUP_GOAL=15 HOLD_GOAL=10 \
+	  SLOW_LIBRARIES="$(strip $(call corner_libs,SS) $(filter %slow.lib,$(TOP_SLICE_VIEWS)))" \
+	  FAST_LIBRARIES="$(strip $(call corner_libs,FF) $(filter %fast.lib,$(TOP_SLICE_VIEWS)))" \
+	  $(TOP_RUN) tools/routed_repair.tcl > $(TOP_WORK)/routed_repair.log 2>&1
+	$(TOP_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb $(SLICE_GDS)
 	$(TOP_FLOW) do-finish do-gds
