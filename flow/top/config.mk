@@ -106,5 +106,10 @@ export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/layer_rc.tcl
 
 # timing repair
 export HOLD_SLACK_MARGIN = 20
-export SETUP_SLACK_MARGIN = 0
+export SETUP_SLACK_MARGIN = 20
+
+# Routed wires in the bands run longer than their estimates, and the first
+# routed top at this outline broke the slew limit on 18 pins.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export TNS_END_PERCENT = 100

@@ -18,10 +18,11 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 # slice's current at the centres of those shapes. A pair of M7 straps
 # therefore stands over both ends of the slice, 0.3 um inside it and so
 # clear of its signal pins, and one over its middle; the others are spread
-# evenly between them. The bands hold one pair each, 2 um from the core's
-# edge, where the pins are: a pair inside a band took its via stacks' share
-# of the vertical tracks that the band's wires need. The slices share one
-# column, so any of them gives its edges.
+# evenly between them. Each band holds two pairs, one 2 um from the core's
+# edge, where the pins are, and one halfway to the slices. Three pairs took
+# too many of the vertical tracks that the band's wires need, under their
+# via stacks, and one pair at the edge left the band's rails 4 to 5% short.
+# The slices share one column, so any of them gives its edges.
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set core [$block getCoreArea]
@@ -38,7 +39,10 @@ set slice_first [expr {[$slice xMin] / $dbu + 0.3}]
 set slice_last [expr {[$slice xMax] / $dbu - 0.3 - $m7_pair}]
 set east_last [expr {$core_east - 2.0 + $m7_width / 2 - $m7_pair}]
 set slice_pitch [expr {round(($slice_last - $slice_first) / 10 * $dbu) / $dbu}]
-foreach {first count pitch} [list $west_first 1 2.0 $slice_first 11 $slice_pitch $east_last 1 2.0] {
+set west_pitch [expr {round(($slice_first - $west_first) / 2 * $dbu) / $dbu}]
+set east_pitch [expr {round(($east_last - $slice_last) / 2 * $dbu) / $dbu}]
+foreach {first count pitch} [list $west_first 2 $west_pitch $slice_first 11 $slice_pitch \
+    [expr {$slice_last + $east_pitch}] 2 $east_pitch] {
   add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $pitch \
     -offset [expr {$first + $m7_width / 2 - $core_west}] -number_of_straps $count -starts_with POWER \
     -extend_to_boundary
