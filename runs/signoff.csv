@@ -17,19 +17,19 @@ pcrf_top,bench_converged_rate_permille,1000
 pcrf_top,bench_latency_cycles,6
 pcrf_top,bench_packed_share_permille,31
 pcrf_top,bench_sustained_rate_permille,998
-pcrf_top,cell_area_um2,3618.03
-pcrf_top,core_area_um2,60844.7
-pcrf_top,die_area_um2,61033.2
+pcrf_top,cell_area_um2,3727.23
+pcrf_top,core_area_um2,42515.3
+pcrf_top,die_area_um2,42672.9
 pcrf_top,excepted_endpoints,1236
 pcrf_top,exceptions,8
-pcrf_top,hold_slack_ns,0.008532
+pcrf_top,hold_slack_ns,0.011505
 pcrf_top,max_delays_ns,10.952
 pcrf_top,period_ns,0.952
-pcrf_top,power_mw,280.948
-pcrf_top,setup_slack_ns,0.035347
+pcrf_top,power_mw,280.886
+pcrf_top,setup_slack_ns,0.01553
 pcrf_top,synth_cells,17815
 pcrf_top,timed_endpoints,20624
-pcrf_top,wire_length_um,680452
+pcrf_top,wire_length_um,590182
 pcrf_top_eco,bench_age_bound_margin_cycles,0
 pcrf_top_eco,bench_converged_rate_permille,1000
 pcrf_top_eco,bench_latency_cycles,6
