@@ -99,3 +99,24 @@ table.
      - as in the records above
      - 0
      - unchanged
+   * - ``outline-attempts``
+     - d3fe1c2
+     - slice and top, 8
+     - three attempts at the outline's area at global route; the third routed
+     - -10.5 (layout's own mode)
+     - -10.5
+     - +15.3
+     - 46,882, 231,977 and 20,761 at placement for the three attempts; 191
+       carried, closed in detailed route
+     - 0
+     - 42,673 (die)
+   * - ``signoff-outline``
+     - ed11658
+     - slice, 8, and top, 8
+     - whole sign-off, SIGNOFF PASS at both levels
+     - +30.6 slice, +15.5 top
+     - 0
+     - +9.6 slice, +11.5 top
+     - 1,215 at global route, closed in detailed route
+     - 0
+     - 3,135 slice, 42,673 top (die)

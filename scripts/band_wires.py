@@ -24,13 +24,14 @@ def read_def(path):
     units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
     die = re.search(r"DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)", text)
     slices = re.findall(r"- (u_slice\d) pcrf_slice \+ (?:FIXED|PLACED|FIRM) \( (\d+) (\d+) \) (\w+)", text)
-    rows = [(int(x), int(y)) for x, y in re.findall(r"ROW \S+ \S+ (\d+) (\d+) ", text)]
+    rows = [(int(x), int(x) + int(count) * int(step))
+            for x, count, step in re.findall(r"ROW \S+ \S+ (\d+) \d+ \w+ DO (\d+) BY 1 STEP (\d+) 0", text)]
     if not units or not die or len(slices) != 8 or not rows:
         fail(f"{path} has no units, die, rows or eight slices")
     dbu = int(units.group(1))
     die = tuple(int(v) for v in die.groups())
-    core_west = min(x for x, _ in rows)
-    return dbu, die, core_west, slices
+    core = (min(west for west, _ in rows), max(east for _, east in rows))
+    return dbu, die, core, slices
 
 
 def slice_size(path):
@@ -64,14 +65,13 @@ def read_guides(path):
 def main():
     if len(sys.argv) not in (4, 5):
         fail("usage: band_wires.py DEF SLICE_LEF ROUTE_GUIDE [ADJUSTMENT]")
-    dbu, die, core_west, slices = read_def(sys.argv[1])
+    dbu, die, (core_west, core_east), slices = read_def(sys.argv[1])
     width, _ = slice_size(sys.argv[2])
     adjustment = float(sys.argv[4]) if len(sys.argv) == 5 else 0.25
     boxes = read_guides(sys.argv[3])
 
     column_west = min(int(x) for _, x, _, _ in slices)
     column_east = column_west + round(width * dbu)
-    core_east = die[2] - core_west
     bands = {"west": (core_west, column_west), "slices": (column_west, column_east),
              "east": (column_east, core_east)}
     height = die[3]
