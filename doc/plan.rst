@@ -245,12 +245,12 @@ Floorplan
 ---------
 
 The block is a rectangle twice as tall as it is wide, matching the ALU lane
-stack on its east side. The die is 174.69 by 349.38 um (3,235 sites by 1,294
-rows). The core lies one row inside it at the bottom and the top and a few
-sites inside at the sides, so that the edge rails stay within the die, and is
-174.42 by 348.84 um (3,230 sites by 1,292 rows). Both are exactly 2:1. These
-figures are measured in the run record top-n8-layout and derived under
-Derivations, section Outline. The core is divided into three bands, west to
+stack on its east side. The die is 146.07 by 292.14 um (2,705 sites by 1,082
+rows, 42,673 um2). The core lies one row inside it at the bottom and the top
+and a few sites inside at the sides, so that the edge rails stay within the
+die, and is 145.80 by 291.60 um (2,700 sites by 1,080 rows). The die is exactly
+2:1. These figures are derived under Derivations, section Outline, and the
+attempts that led to them are in the run record outline-attempts. The core is divided into three bands, west to
 east.
 
 .. list-table::
@@ -263,21 +263,23 @@ east.
      - Result bus register and writeback remap, request queue, collector
        control and arbiter at mid height, control registers and the core side
        of the control handshake. ``pcrf_cfg_port`` sits at the north end.
-     - 29.052 um (538 sites)
+     - 23.598 um (437 sites)
    * - Slices
      - The eight ``pcrf_slice`` instances, stacked north to south in physical
        slice order, with the mid-height channel between slices 3 and 4.
-     - 106.434 um (1,971 sites)
+     - 90.720 um (1,680 sites)
    * - East
      - Bundle metadata register, rotation to lane order and the bundle output
        register, beside the east pins.
-     - 38.934 um (721 sites)
+     - 31.482 um (583 sites)
 
-Each outer band is as wide as the vertical wires that cross its middle need.
-The west band carries the writeback remap and the arbiter's lines to the
-slices, and the east band the rotation. Both widths come from the wires
-counted in the global route of the placed top (see Derivations, section
-Vertical wiring in the bands). The slice band is the width of one slice.
+The outer bands share what the outline leaves beside one slice. They are
+wiring-bound: the west band carries the writeback remap and the arbiter's
+lines to the slices, and the east band the rotation. Their split comes from
+the wires counted in the global route and from the detailed route of the
+top (see Derivations, section Vertical wiring in the bands). Each band holds
+a single pair of M7 power straps, beside the core's edge, so that its width
+is left to the vertical wires.
 
 The collector control, request queue and arbiter are kept, with the logic that
 feeds their registers and the slices' read, operand and dispatch pins, in a
@@ -291,25 +293,27 @@ beside ``rst_n``.
 Slice column
 ~~~~~~~~~~~~
 
-Each slice is 106.434 by 33.75 um, one macro row tall. Its 123 rows of cells
-lie one row inside its outline, with its VSS rail at 0.27 um and its VDD rail
-at 33.48 um, and every shape of the slice lies inside the outline (run record
-slice-n8-layout-and-signoff). The width is derived under Derivations, section
-Slice outline.
+Each slice is 90.72 by 34.56 um, one macro row and 128 rows of 0.27 um tall,
+so that neighbouring slices abut on the 32-row grid below. Its 126 rows of
+cells lie one row inside its outline, with VSS rails at 0.27 and 34.29 um,
+and every shape of the slice lies inside the outline. The width is derived
+under Derivations, section Slice outline.
 
 A slice is placed only where two grids meet. Its signal pins are on M6 at
-16 nm plus a multiple of 64 nm from its origin, and so are the top's M6 tracks
-from the die's origin, so the origin of a slice in orientation R0 must lie on
-a multiple of 64 nm. Because the core starts one row above the die, an origin
-on a row boundary also puts each slice rail on a top rail of the same supply.
-With rows of 270 nm both conditions hold every 32 rows. Every slice is in
-orientation R0. A mirrored copy meets the track grid only on rows 19 modulo
-32 and would reverse the pin windows of every second slice.
+16 nm plus a multiple of 64 nm from its origin, so the top's M6 tracks must
+lie there too. With rows of 270 nm that holds every 32 rows. On the
+platform's M6 grid the first such start is core row 31, and the column of
+1,056 rows (below) would then overrun the core's 1,080. The top's M6 grid is
+therefore starts at 56 nm instead of 16 nm, so that slices start on core row 11 or a
+multiple of 32 rows above it. An odd start row also puts each slice rail on
+a top rail of the same supply. Every slice is in orientation R0, since a
+mirrored copy would reverse the pin windows of every second slice.
 
 Physical slice 0 lies at the north edge. Each slice starts on the row that
 meets both grids nearest the centre of its lane pair, with at least 12 rows
-left for the channel. The slices are 160 rows (43.2 um) apart, which leaves
-gaps of 35 rows (9.45 um), as measured in the run record top-n8-layout.
+left for the channel. The slices abut, 128 rows apart, except across the
+channel, where they are 160 rows apart. The column spans core rows 11 to
+1,066, 1,056 rows in all.
 
 .. list-table::
    :header-rows: 1
@@ -324,29 +328,26 @@ gaps of 35 rows (9.45 um), as measured in the run record top-n8-layout.
      - 6
      - 7
    * - First core row
-     - 1,151
-     - 991
-     - 831
-     - 671
-     - 511
-     - 351
-     - 191
-     - 31
+     - 939
+     - 811
+     - 683
+     - 555
+     - 395
+     - 267
+     - 139
+     - 11
    * - Offset from its lane pair (um)
-     - +0.37
-     - +0.84
-     - +1.32
-     - +1.79
+     - -2.80
+     - -0.84
+     - +1.11
+     - +3.07
+     - -3.61
+     - -1.65
+     - +0.30
      - +2.26
-     - +2.73
-     - +3.21
-     - +3.68
 
 The rows over the column are cut back to the bands everywhere but in the
-channel, so the other gaps hold no cells and serve as horizontal routing
-room. On the final layout of the run record top-n8-layout, all 388 signal pin
-shapes of every slice lie on the top's M6 tracks, and all its VSS rails on
-VSS boundaries of the top's rows.
+channel.
 
 Mid-height channel
 ~~~~~~~~~~~~~~~~~~
@@ -354,9 +355,9 @@ Mid-height channel
 Over the slices no layer is left to the top for horizontal wiring, because a
 slice routes on M1 to M6, M7 is the top's vertical layer and M8 and M9 carry
 power. The gap between physical slices 3 and 4 is therefore the channel. It is
-35 rows (9.45 um) tall, and the 33 rows that are clear of the slices hold
-cells across the column. Its centre lies 2.0 um from mid-height, level with
-the arbiter and the clock entry (run record top-n8-layout). A soft placement
+32 rows (8.64 um) tall, and the 30 rows that are clear of the slices hold
+cells across the column. Its centre lies 0.27 um below mid-height, level with
+the arbiter and the clock entry. A soft placement
 blockage lets only the buffers of the crossing signals stand in it. It
 carries the following signals on M2, M4 and M6:
 
@@ -424,23 +425,24 @@ Pins.
 Room for the late change
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The collector region keeps room beside the arbiter, at mid height, for about
-1,500 cells of the planned age counters and threshold register. A placement
-blockage of 8.5 by 45 um (382.5 um2), from x = 4.5 to 13.0 um and centred on
-mid-height, holds 229.5 um2 of cells at 60% density. The top's cells average
-0.127 um2 (28,863 cells of 3,664.4 um2, measured in the run record
-top-n8-layout), so the 1,500 cells take about 190 um2. The target check of
-that run found the blockage free and inside the collector region. The blockage
-is removed with the late change, and the outline, pins and slices stay where
-they are.
+The collector region keeps room beside the arbiter, at mid height, for the
+late change. Its ECO added 460 cells of 50.7 um2 (run record
+eco-age-priority), of which 59 stand beside the flops that they drive. A
+placement blockage of 8.5 by 18 um (153 um2), from x = 4.5 to 13.0 um and
+centred on mid-height, holds 91.8 um2 of cells at 60% density, 1.8 times the
+change. The target check finds the blockage free and inside the collector
+region. The blockage is removed with the late change, and the outline, pins
+and slices stay where they are.
 
 RTL freeze
 ----------
 
-The RTL is frozen at the present pass, with the outline above (die 174.69 by
-349.38 um, 2:1) as laid out in the run records slice-n8-layout-and-signoff and
-top-n8-layout. The outline, the pins and the placement of the macros and the
-slices are fixed from here. From now on an RTL change needs a reason from a
+The RTL is frozen at the present pass. The outline was first fixed at a die of
+174.69 by 349.38 um, as laid out in the run records slice-n8-layout-and-signoff
+and top-n8-layout, and then brought to the specification's area, 146.07 by
+292.14 um, with the RTL unchanged (run record outline-attempts). The outline,
+the pins and the placement of the macros and the slices are fixed from
+there. From now on an RTL change needs a reason from a
 report, a review or a failing test, and its commit names that reason.
 
 Late change
@@ -492,10 +494,10 @@ insertion delay, so a slice pin receives the edge earlier by the delay of the
 slice's tree. Inside a slice the macros' ``rclk`` and ``wclk`` are on ``clk``,
 together with the slice's flops.
 
-On the final layout the top's registers see the edge at 391.5 ps on average
-and the slices' clock pins at 194 to 232 ps. With the slice's insertion delay
-of 151 to 182 ps, the slices' registers see it at about 350 to 414 ps, around
-the top's mean (run record top-n8-layout).
+On the final layout the top's registers see the edge at 343 ps on average at
+the slow corner, and the slices' clock pins at about 190 to 200 ps, so that
+with the slice's own insertion delay its registers see it around the top's
+mean (sign-off, run record signoff-outline).
 
 ``cfg_clk`` enters on the north edge and drives only the ``cfg_clk`` side of
 ``pcrf_cfg_port``, placed at the north end of the west band.
@@ -573,18 +575,22 @@ levels add, so the budget is shared between them.
    * - Top
      - Grid to the slice supply pins and the top's cell rails
      - 2%
-     - 1.01% on VDD, 0.84% on VSS (sign-off, run record top-ir-drop)
+     - 1.69% (sign-off, run record signoff-outline)
    * - Slice
      - Supply pins to the cells and the macro pins
      - 1%
-     - 0.63% (sign-off, run record slice-n8-layout-and-signoff)
+     - 0.59% (sign-off, run record signoff-outline)
 
 The slice's sign-off gives 32.5 mW per slice, of which the four macros take
 29.2 mW, about 7.3 mW each. The macro figure rests on the PDK's typical model
 of the macro, which has no slow or fast corner. The top's M7 straps are placed
 over each end and the middle of every slice, where the slice's M6 supply pin
 shapes take their current, because the drop gathered on those pins between
-straps of a plain pitch (2.38% before, run record top-ir-drop).
+straps of a plain pitch (2.38% before, run record top-ir-drop). Each band
+holds two pairs, one beside the core's edge and one halfway to the slices:
+with the edge pair alone the bands' dense middle rows dropped 5.0%, and with
+three pairs their via stacks took the vertical tracks that the bands' wires
+need (run record outline-attempts).
 
 Derivations
 -----------
@@ -673,61 +679,57 @@ between edges 1 and 5. The workload run measures the rate.
 Slice outline
 ~~~~~~~~~~~~~
 
-The slice is one macro row tall, 125 rows of 0.27 um (33.75 um), with its 123
-rows of cells one row inside the outline. Its width holds the four macros, five
-tap halos and enough rows for its cells to be 60% full after placement. At
-eight collectors the slice synthesizes to 6,444 cells of 1,126.6 um2, and
-placement adds 19% for the scan flops and port buffers (run record
-slice-n8-layout-and-signoff).
+The slice is one macro row and 128 rows of 0.27 um tall (34.56 um), so that
+slices abut on the 32-row grid of the column, with its 126 rows of cells one
+row inside the outline. Its width holds the four macros, two channels of 150
+sites and enough rows east of bank 3 for the collectors. The slice is
+cell-bound, so its rows are packed as far as its own route allows: at 88.56
+um the global route failed, and at 90.72 um it routes clean (run record
+outline-attempts).
 
 ::
 
-   A_cells = 1,126.6 um2 + 19% = 1,346 um2
-   W_cells = 1,346 um2 / 0.60 / (123 × 0.27 um) = 67.5 um
-   W_slice = 4 × 8.36 um + 5.40 um + 67.5 um = 106.4 um
-           = 1,971 sites (rounded up) = 106.434 um
+   W_macros  = 4 × 8.36 um + 2 × 8.10 um          = 49.64 um
+   W_slice   = 1,680 sites                         = 90.72 um
+   rows full = 1,361.0 um2 placed / 1,759.9 um2    = 77.3 %
 
-The rows of the slice were measured 60.1% full after placement and 66.4% after
-routing, with 71.5% of M6 in use at global route, in the run record
-slice-n8-layout-and-signoff.
+The rows of the slice are 76.0% full after placement and 83.2% after
+routing, where the flow's own report counts the cells that the target check
+counts without the taps.
 
 Outline
 ~~~~~~~
 
 Utilisation is the cell area of every level plus the macro area, over the top's
-core area, and the target is 56%. The three bands set the width, and the
-height is twice the width:
+core area, and the target is 56%. A 2:1 die of at most 42,750 um2 has a width
+that is a whole number of rows (0.27 um) and sites (0.054 um):
 
 ::
 
-   W      = 29.052 um + 106.434 um + 38.934 um = 174.420 um (3,230 sites)
-   H      = 2 W = 348.840 um (1,292 rows)
-   A_core = 60,844.7 um2
+   W_die  = 541 × 0.27 um = 146.07 um (2,705 sites)
+   H_die  = 2 W_die       = 292.14 um (1,082 rows)
+   A_die  = 42,673.9 um2
+   core   = 145.80 × 291.60 um (2,700 sites × 1,080 rows) = 42,515.3 um2
 
-The die adds one row at the bottom and the top and five sites at the sides,
-which gives 174.69 by 349.38 um. The slices take 270 um of the height, and the
-column on its 160-row pitch takes 336.15 um, so the shape and not the slices
-sets the height. The areas below are measured in the run record top-n8-layout.
+The die adds one row at the bottom and the top and five sites at the sides.
+The slice takes 1,680 of the core's 2,700 sites, and the bands share the
+other 1,020 (see Vertical wiring in the bands). The column of 1,056 rows fits
+the core's 1,080 once the M6 grid is shifted (see Slice column). The areas
+below are measured on the layouts of the run record signoff-outline, taps
+counted.
 
 ::
 
-   A_macros                = 32 × 8.36 um × 33.6 um =  8,988.7 um2
-   A_cells, placed         = 3,452.3 + 8 × 1,371.2  = 14,421.9 um2
-   A_cells, top routed     = 3,853.0 + 8 × 1,371.2  = 14,822.6 um2
+   A_macros                = 32 × 8.36 um × 33.6 um  =  8,988.7 um2
+   A_cells, placed         = 3,342.3 + 8 × 1,361.0   = 14,230.3 um2
+   A_cells, routed         = 3,869.1 + 8 × 1,488.1   = 15,773.9 um2
 
-   utilisation, placed = (14,421.9 + 8,988.7) / 60,844.7 = 38.5 %
-   utilisation, routed = (14,822.6 + 8,988.7) / 60,844.7 = 39.1 %
+   utilisation, placed = (14,230.3 + 8,988.7) / 42,515.3 = 54.6 %
+   utilisation, routed = (15,773.9 + 8,988.7) / 42,515.3 = 58.2 %
 
-The routed top includes its hold buffers and taps. The target check counts
-each slice's cells as placed, and the routed slice's 1,486.8 um2 (run record
-slice-n8-layout-and-signoff) would raise the figure to 40.7%.
-
-The utilisation of 39.1% misses the 56% target and is listed as a miss. The
-cause is the outline, not the cell area. A 2:1 core at 56% for these cells
-would be 42,520 um2 and 145.8 um wide, 28.6 um narrower than the bands need.
-At the width the bands set, 56% would need about 25,100 um2 of cells besides
-the macros, while the cells of all levels take about 14,400 um2 placed and
-14,800 um2 routed.
+The target check counts the placed figure, which lies 1.4 points under the
+target because the slice's cells and the top's were fewer at this pass than
+in the frozen layout's count.
 
 Pins per edge
 ~~~~~~~~~~~~~
@@ -756,17 +758,15 @@ The counts follow from the port list of the interface specification.
      -
      - 2,277
 
-On the east edge one lane's sixteenth is 21.836 um (349.38 / 16), which holds
-about 455 M4 tracks at 48 nm for the lane's 97 pins.
+On the east edge one lane's sixteenth is 18.259 um (292.14 / 16), which holds
+about 380 M4 tracks at 48 nm for the lane's 97 pins.
 
 Vertical wiring in the bands
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The writeback remap and the bundle rotation each need wires that run the full
+The writeback remap and the bundle rotation each need wires that run the
 height of the bands and are tapped in every slice row, on the vertical layers
-M3, M5 and M7. The router derates these layers by a quarter for the grid's via
-stacks and the band's own local wiring, so 75% of the tracks are counted. The
-pitches are those of the PDK's technology LEF.
+M3, M5 and M7. The pitches are those of the PDK's technology LEF.
 
 .. list-table::
    :header-rows: 1
@@ -785,48 +785,49 @@ pitches are those of the PDK's technology LEF.
      - 15.6
    * - Sum
      -
-     - 64.2, or 48.2 at 75%
+     - 64.2
 
-Each band is sized from the vertical wires that cross its middle in the global
-route of the placed top. The west band's wires include the 528 of the
-writeback remap (512 data and 16 mask) and the arbiter's lines to the slices,
-and the east band's the 1,536 of the rotation (3 × 512). The table gives the
-counts measured in the run record top-n8-layout.
+For any static network, a cut between lane pairs ``k - 1`` and ``k`` must
+carry 2 × 192 × min(k, 8 - k) bits of the rotation for the worst offset,
+1,536 at mid-height and 384 next to the ends, and the writeback remap needs
+2 × 66 × min(k, 8 - k), 528 at mid-height. The placed top comes within a few
+percent of these bounds at every cut, so the east band's peak is the
+rotation's own and can only be carried, not shortened. The west band adds to
+the remap the collector control's lines to the slices, which peak level with
+the collector region.
+
+The band widths follow from the detailed route rather than from the global
+router's derated count. Derated by a quarter, the global route of this
+outline overflowed by 16,576 tracks in the bands, and the detailed route
+still closed with no violation. The global route therefore derates the
+vertical layers by a tenth (M2 keeps a quarter for pin access). Moving the
+bands' inner M7 strap pairs to the core's edges freed the tracks under their
+via stacks and halved the overflow at placement. The table gives the counts
+across the busiest cut in the global route of the routed top (run record
+outline-attempts).
 
 .. list-table::
    :header-rows: 1
 
    * - Band
      - Width
-     - Derated tracks
-     - Wires across the middle
-     - Use
+     - Tracks (derated by a tenth)
+     - Wires across the busiest cut
+     - Use of all tracks
    * - West
-     - 29.052 um
-     - 1,400
-     - 1,156 to 1,188
-     - 85%
+     - 23.598 um (437 sites)
+     - 1,516 (1,364)
+     - 1,185
+     - 78%
    * - East
-     - 38.934 um
-     - 1,876
-     - 1,706
-     - 91%
+     - 31.482 um (583 sites)
+     - 2,022 (1,820)
+     - 1,577
+     - 78%
 
-The west band is sized for 85% of its derated tracks. At 25.002 um it carried
-up to 1,175 wires between y = 170 and 200 um, and the global route overflowed
-by 5,422 tracks in the band around the collector logic:
-
-::
-
-   west band = 1,175 / 0.85 / 48.2 per um = 28.7 um, 538 sites = 29.052 um
-
-The east band was sized from the 1,646 wires that crossed it at six collectors,
-against 1,360 derated tracks in its 32 um (run record
-top-floorplan-and-placement). That count gives 42.5 tracks per um and asks for
-38.7 um, so the band is 721 sites, and it was kept at that width for eight
-collectors. It runs at 91%, above the west band's 85%. The last global route
-left 93 tracks of overflow in it beside the bundle metadata register, and the
-detailed route closed them.
+The west band sets the split: with 30 sites fewer (407) and a wider slice,
+the detailed route left 51 violations around the collector region, and with
+437 it closes.
 
 Channel wiring
 ~~~~~~~~~~~~~~
@@ -836,8 +837,8 @@ mask and offset (33), ``clk`` (1), the synchronised core reset (1), ``scan_en``
 (1) and up to 8 scan chain links. The floorplan keeps at least 10 rows of cells
 in it (2.7 um). At that minimum its 56 M4 and 42 M6 tracks (98 in all) would
 carry the signals at 46% and leave M2 to the channel's cells. As built the
-channel is 35 rows (9.45 um), because the slices start only every 32 rows. It
-holds about 196 M4 and 147 M6 tracks, of which the 45 signals take 13%.
+channel is 32 rows (8.64 um), because the slices start only every 32 rows. It
+holds about 180 M4 and 135 M6 tracks, of which the 45 signals take 14%.
 
 Scan chains
 ~~~~~~~~~~~
