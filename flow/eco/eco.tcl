@@ -405,13 +405,24 @@ while {[llength $left]} {
   set left [lsearch -all -inline -not -exact $left $next]
   lassign [$next getLocation] x y
 }
+# The new flops take scan_en through a buffer of their own, beside them and
+# fed from the entry flop's enable: hung on the nearest start flops' enable
+# nets, they broke the slew limit on those nets once routed.
+set enable_source [[$entry findITerm SE] getNet]
+set enable_buffer [odb::dbInst_create $block [$db findMaster BUFx4f_ASAP7_75t_R] age_eco_scan_enable]
+set enable [odb::dbNet_create $block age_eco_scan_enable]
+[$enable_buffer findITerm A] connect $enable_source
+[$enable_buffer findITerm Y] connect $enable
+$enable_buffer setLocation [expr {$sum_x / [llength $new_flops]}] [expr {$sum_y / [llength $new_flops]}]
+$enable_buffer setPlacementStatus PLACED
+lappend new_cells $enable_buffer
+dict set touched [$enable_source getName] $enable_source
+dict set touched [$enable getName] $enable
+
 set link $chain_in
 foreach flop $order {
   [$flop findITerm SI] connect $link
-  lassign [$flop getLocation] x y
-  set enable [[[nearest_inst $x $y $start_scan] findITerm SE] getNet]
   [$flop findITerm SE] connect $enable
-  dict set touched [$enable getName] $enable
   set link [[$flop findITerm QN] getNet]
 }
 $entry_si connect $link
@@ -603,30 +614,6 @@ proc report_slack {title} {
   }
 }
 
-report_slack "global route, before repair"
-set added_cells [repair_round {-setup -hold -setup_margin 0 -hold_margin 20}]
-
-# detailed route and extraction
-# Global route estimates read existing paths up to 60 ps worse than their
-# extraction, so a last round of setup repair works on the extracted
-# parasitics, where the routed slow corner keeps under 15 ps in hand.
-define_process_corner -ext_model_index 0 X
-set setup_goal 15
-detailed_route -output_drc $::env(ECO_DRC_REPORT) -droute_end_iter 64 -verbose 1
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-write_spef $::env(ECO_SPEF)
-read_spef $::env(ECO_SPEF)
-report_slack "routed"
-
-if {[worst_slack -corner slow -max] < $setup_goal} {
-  set added_cells [repair_round [list -setup -setup_margin $setup_goal]]
-  detailed_route -output_drc $::env(ECO_DRC_REPORT) -droute_end_iter 64 -verbose 1
-  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-  write_spef $::env(ECO_SPEF)
-  read_spef $::env(ECO_SPEF)
-  report_slack "routed again"
-}
-
 # threshold swaps
 # Repair may not touch the start cells, and the paths that the change
 # lengthens run through them. A faster threshold of the same footprint
@@ -656,33 +643,71 @@ proc slvt_share {} {
   return [expr {double($slvt) / $cells}]
 }
 set swapped_cells [dict create]
-for {set round 0} {$round < 8 && [worst_slack -corner slow -max] < $setup_goal} {incr round} {
-  set candidates [dict create]
-  foreach path_end [find_timing_paths -path_delay max -corner slow -slack_max $setup_goal \
-      -group_path_count 2000 -endpoint_path_count 1] {
-    foreach pin [[$path_end path] pins] {
-      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-      if {$inst ne "NULL" && [dict exists $start_places [$inst getName]]} {
-        dict set candidates [$inst getName] $inst
+set kept_thresholds [dict create]
+set hold_goal 3
+proc threshold_swaps {goal} {
+  global db start_places swapped_cells
+  for {set round 0} {$round < 8 && [worst_slack -corner slow -max] < $goal} {incr round} {
+    set candidates [dict create]
+    foreach path_end [find_timing_paths -path_delay max -corner slow -slack_max $goal \
+        -group_path_count 2000 -endpoint_path_count 1] {
+      foreach pin [[$path_end path] pins] {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        if {$inst ne "NULL" && [dict exists $start_places [$inst getName]]} {
+          dict set candidates [$inst getName] $inst
+        }
       }
     }
+    set swaps 0
+    dict for {name inst} $candidates {
+      set master [$inst getMaster]
+      if {[$master isBlock] || [regexp {^(SDF|DFF|ICG)} [$master getName]]} continue
+      if {[dict exists $::kept_thresholds $name]} continue
+      set faster [faster_flavour [$master getName]]
+      set new_master [expr {$faster eq "" ? "NULL" : [$db findMaster $faster]}]
+      if {$new_master eq "NULL" || [$new_master getWidth] != [$master getWidth]} continue
+      $inst swapMaster $new_master
+      dict set swapped_cells $name 1
+      incr swaps
+    }
+    # a swap that leaves a hold path short is taken back and not tried again
+    set reverted 0
+    foreach corner {slow fast} {
+      foreach path_end [find_timing_paths -path_delay min -corner $corner -slack_max $::hold_goal \
+          -group_path_count 1000 -endpoint_path_count 1] {
+        foreach pin [[$path_end path] pins] {
+          set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+          if {$inst eq "NULL" || ![dict exists $swapped_cells [$inst getName]]} continue
+          $inst swapMaster [$db findMaster [lindex [dict get $start_places [$inst getName]] 3]]
+          dict unset swapped_cells [$inst getName]
+          dict set ::kept_thresholds [$inst getName] 1
+          incr reverted
+        }
+      }
+    }
+    puts [format "threshold round %d: %d start cells on paths short of %d ps, %d swapped, %d taken back for hold, SLVT %.1f%%" \
+      $round [dict size $candidates] $goal $swaps $reverted [expr {100.0 * [slvt_share]}]]
+    if {!$swaps || [slvt_share] > 0.25} break
   }
-  set swaps 0
-  dict for {name inst} $candidates {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [regexp {^(SDF|DFF|ICG)} [$master getName]]} continue
-    set faster [faster_flavour [$master getName]]
-    set new_master [expr {$faster eq "" ? "NULL" : [$db findMaster $faster]}]
-    if {$new_master eq "NULL" || [$new_master getWidth] != [$master getWidth]} continue
-    $inst swapMaster $new_master
-    dict set swapped_cells $name 1
-    incr swaps
-  }
-  puts [format "threshold round %d: %d start cells on paths short of %d ps, %d swapped, SLVT %.1f%%" \
-    $round [dict size $candidates] $setup_goal $swaps [expr {100.0 * [slvt_share]}]]
-  if {!$swaps || [slvt_share] > 0.25} break
 }
-report_slack "after threshold swaps, [dict size $swapped_cells] start cells"
+
+report_slack "global route, before repair"
+set setup_goal 15
+set added_cells [repair_round {-setup -hold -setup_margin 0 -hold_margin 20}]
+
+# detailed route and extraction
+# The remaining misses are mended by threshold swaps on the extracted
+# parasitics, which need no new route: a second round of repair and route
+# in the dense collector region ended with shorts.
+define_process_corner -ext_model_index 0 X
+detailed_route -output_drc $::env(ECO_DRC_REPORT) -droute_end_iter 64 -verbose 1
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+write_spef $::env(ECO_SPEF)
+read_spef $::env(ECO_SPEF)
+report_slack "routed"
+threshold_swaps $setup_goal
+report_slack "routed, after threshold swaps, [dict size $swapped_cells] start cells"
+
 
 # length of the chain that took the new flops
 # The chain is followed back from the entry flop to its scan_in port, and on
