@@ -81,6 +81,65 @@ check-targets-top:
 
 .PHONY: all check-targets check-targets-slice check-targets-top
 
+# slice mutants proved equal to the design
+# Each survivor of the slice's mutant run that a test can't reach is proved
+# equal to the slice at its ports, with the macro model, from a start of
+# zeros. The copy that must differ shows that the proof sees a changed read
+# gate. The proof takes about 90 s per mutant.
+PROOF_DIR := build/formal
+PROOF_EQUAL := read_en_q_bank0 read_en_q_bank1 read_en_q_bank2 read_en_q_bank3 test_enable_bank2
+PROOF_DIFFER := read_en_q_low_bank0
+PROOF_SOURCES := $(pcrf_slice_RTL) formal/icg_model.sv formal/slice_read_gate_miter.sv \
+                 formal/slice_read_gate_clock.v formal/slice_read_gate.tcl
+
+EDIT_read_en_q_bank0 := s/\.enable      (read_en_q),/.enable      (b == 0 ? 1'b1 : read_en_q),/
+EDIT_read_en_q_bank1 := s/\.enable      (read_en_q),/.enable      (b == 1 ? 1'b1 : read_en_q),/
+EDIT_read_en_q_bank2 := s/\.enable      (read_en_q),/.enable      (b == 2 ? 1'b1 : read_en_q),/
+EDIT_read_en_q_bank3 := s/\.enable      (read_en_q),/.enable      (b == 3 ? 1'b1 : read_en_q),/
+EDIT_test_enable_bank2 := 0,/\.test_enable (scan_en),/s//.test_enable (b == 2 ? 1'b1 : scan_en),/
+EDIT_read_en_q_low_bank0 := s/\.enable      (read_en_q),/.enable      (b == 0 ? 1'b0 : read_en_q),/
+
+.PRECIOUS: $(PROOF_DIR)/%/mutant.sv $(PROOF_DIR)/%/miter.aig
+
+# the copy renames the slice and changes one line, or the rule fails
+$(PROOF_DIR)/%/mutant.sv: rtl/pcrf_slice.sv Makefile
+	@mkdir -p $(@D)
+	sed -e 's/^module pcrf_slice /module pcrf_slice_mutant /' -e "$(EDIT_$*)" $< > $@
+	@test "$$(diff $< $@ | grep -c '^>')" = 2 || { echo "FAIL $*: the edit does not apply to $<"; rm -f $@; exit 1; }
+
+$(PROOF_DIR)/%/miter.aig: $(PROOF_DIR)/%/mutant.sv $(PROOF_SOURCES)
+	MUTANT=$< AIGER=$@.new timeout 1200 yosys -q -l $(@D)/miter.log -c formal/slice_read_gate.tcl > /dev/null
+	mv $@.new $@
+
+$(PROOF_DIR)/%/proof.log: $(PROOF_DIR)/%/miter.aig
+	timeout 1200 yosys-abc -c "read_aiger $<; print_stats; &get; &scl; &lcorr; &scorr -F 4; &put; print_stats; dprove" \
+	  > $@.new 2>&1; echo $$? > $@.rc
+	mv $@.new $@
+
+# a proof passes on exit 0 with the miter's output proved constant, the
+# copy that must differ on a counterexample
+prove-slice: $(PROOF_EQUAL:%=$(PROOF_DIR)/%/proof.log) $(PROOF_DIFFER:%=$(PROOF_DIR)/%/proof.log)
+	@status=0; \
+	for name in $(PROOF_EQUAL); do \
+	  log=$(PROOF_DIR)/$$name/proof.log; \
+	  if [ "$$(cat $$log.rc)" = 0 ] && grep -q -e '^UNSATISFIABLE' -e 'Networks are equivalent' $$log; then \
+	    echo "PROVED $$name: equal to the slice at every output"; \
+	  else \
+	    echo "FAIL $$name: $$(tail -n 1 $$log)"; status=1; \
+	  fi; \
+	done; \
+	for name in $(PROOF_DIFFER); do \
+	  log=$(PROOF_DIR)/$$name/proof.log; \
+	  if [ "$$(cat $$log.rc)" = 0 ] && grep -q 'Networks are not equivalent' $$log; then \
+	    echo "DIFFERS $$name, as it must: $$(grep -m1 'was asserted' $$log)"; \
+	  else \
+	    echo "FAIL $$name: no counterexample, $$(tail -n 1 $$log)"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+.PHONY: prove-slice
+
 # continuous integration
 # The test command. Every sign-off run has a folder of its own, because a
 # run empties its folder first.
@@ -163,6 +222,6 @@ signoff:
 	signoff run -j $(THREADS) signoff/pcrf_top_eco.toml
 	$(MAKE) --no-print-directory build/pcrf_slice/3_place.def build/pcrf_top/3_place.def
 	$(MAKE) --no-print-directory check-targets flat-timing flat-timing-eco scan-sim-slice scan-sim-top \
-	  scan-sim-eco xcheck xcheck-eco equiv-slice equiv-top equiv-eco
+	  scan-sim-eco xcheck xcheck-eco equiv-slice equiv-top equiv-eco prove-slice
 
 .PHONY: flat-timing flat-timing-eco signoff
