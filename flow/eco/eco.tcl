@@ -409,7 +409,7 @@ while {[llength $left]} {
 # fed from the entry flop's enable: hung on the nearest start flops' enable
 # nets, they broke the slew limit on those nets once routed.
 set enable_source [[$entry findITerm SE] getNet]
-set enable_buffer [odb::dbInst_create $block [$db findMaster BUFx4f_ASAP7_75t_R] age_eco_scan_enable]
+set enable_buffer [odb::dbInst_create $block [$db findMaster BUFx4f_ASAP7_75t_R] age_eco_scan_enable_buffer]
 set enable [odb::dbNet_create $block age_eco_scan_enable]
 [$enable_buffer findITerm A] connect $enable_source
 [$enable_buffer findITerm Y] connect $enable
@@ -644,7 +644,7 @@ proc slvt_share {} {
 }
 set swapped_cells [dict create]
 set kept_thresholds [dict create]
-set hold_goal 3
+set hold_goal 10
 proc threshold_swaps {goal} {
   global db start_places swapped_cells
   for {set round 0} {$round < 8 && [worst_slack -corner slow -max] < $goal} {incr round} {
