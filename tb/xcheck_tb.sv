@@ -36,43 +36,11 @@ module xcheck_tb;
   logic [7:0] cfg_addr;
   logic [31:0] cfg_wdata;
   wire [31:0] cfg_rdata;
+  logic scan_en = 1'b0;
+  logic [20:0] scan_in = '0;
   wire [20:0] scan_out;
 
-  pcrf_top dut (
-    .clk(clk),
-    .rst_n(rst_n),
-    .cfg_clk(cfg_clk),
-    .cfg_rst_n(cfg_rst_n),
-    .req_valid(req_valid),
-    .req_ready(req_ready),
-    .req_warp(req_warp),
-    .req_src0(req_src0),
-    .req_src1(req_src1),
-    .req_src2(req_src2),
-    .req_mask(req_mask),
-    .req_tag(req_tag),
-    .res_valid(res_valid),
-    .res_data(res_data),
-    .res_mask(res_mask),
-    .res_warp(res_warp),
-    .res_reg(res_reg),
-    .bnd_valid(bnd_valid),
-    .bnd_ready(bnd_ready),
-    .bnd_src0(bnd_src0),
-    .bnd_src1(bnd_src1),
-    .bnd_src2(bnd_src2),
-    .bnd_tag(bnd_tag),
-    .bnd_mask(bnd_mask),
-    .cfg_req(cfg_req),
-    .cfg_ack(cfg_ack),
-    .cfg_write(cfg_write),
-    .cfg_addr(cfg_addr),
-    .cfg_wdata(cfg_wdata),
-    .cfg_rdata(cfg_rdata),
-    .scan_en(1'b0),
-    .scan_in(21'h0),
-    .scan_out(scan_out)
-  );
+  pcrf_top dut (.*);
 
   int edge_number = 0;
   int cfg_edge = 0;
