@@ -120,3 +120,13 @@ table.
      - 1,215 at global route, closed in detailed route
      - 0
      - 3,135 slice, 42,673 top (die)
+   * - ``eco-outline``
+     - d4d9af5
+     - top, 8, ECO
+     - ECO on the top at the outline, whole sign-off, SIGNOFF PASS
+     - +26.6
+     - 0
+     - +10.6
+     - incremental route of 2,762 nets
+     - 0
+     - 42,673 (die, unchanged)

@@ -35,16 +35,16 @@ pcrf_top_eco,bench_converged_rate_permille,1000
 pcrf_top_eco,bench_latency_cycles,6
 pcrf_top_eco,bench_packed_share_permille,31
 pcrf_top_eco,bench_sustained_rate_permille,998
-pcrf_top_eco,cell_area_um2,3668.69
-pcrf_top_eco,core_area_um2,60844.7
-pcrf_top_eco,die_area_um2,61033.2
+pcrf_top_eco,cell_area_um2,3770.43
+pcrf_top_eco,core_area_um2,42515.3
+pcrf_top_eco,die_area_um2,42672.9
 pcrf_top_eco,excepted_endpoints,1248
 pcrf_top_eco,exceptions,8
-pcrf_top_eco,hold_slack_ns,0.007674
+pcrf_top_eco,hold_slack_ns,0.010573
 pcrf_top_eco,max_delays_ns,10.952
 pcrf_top_eco,period_ns,0.952
-pcrf_top_eco,power_mw,281.081
-pcrf_top_eco,setup_slack_ns,0.024093
+pcrf_top_eco,power_mw,281.054
+pcrf_top_eco,setup_slack_ns,0.026633
 pcrf_top_eco,synth_cells,17937
 pcrf_top_eco,timed_endpoints,20732
-pcrf_top_eco,wire_length_um,685298
+pcrf_top_eco,wire_length_um,597064
