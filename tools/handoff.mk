@@ -4,15 +4,35 @@
 # database, its views and the pin order are delivered beside the frozen top.
 HANDOFF := build/handoff
 
+# The views of the top and the ECO come in three corners. The typical one
+# rests on the macros' typical-only view; the flow's settings name no
+# typical libraries of the top, so they are given here.
+TOP_TYPICAL_LIBS = TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $(abspath build/pcrf_slice/views/pcrf_slice_typical.lib)'
+
 views-top: $(TOP_RESULTS)/6_final.odb flow/common/views.tcl
-	$(call write_views,$(TOP_FLOW),6_final,$(pcrf_top_SDC),build/pcrf_top/views,slow fast)
+	$(call write_views,$(TOP_FLOW) $(TOP_TYPICAL_LIBS),6_final,$(pcrf_top_SDC),build/pcrf_top/views,slow fast typical)
 
 views-eco: $(ECO_RESULTS)/6_final.odb flow/common/views.tcl
-	$(call write_views,$(ECO_FLOW),6_final,$(pcrf_top_SDC),$(ECO_TOP)/views,slow fast)
+	$(call write_views,$(ECO_FLOW) $(TOP_TYPICAL_LIBS),6_final,$(pcrf_top_SDC),$(ECO_TOP)/views,slow fast typical)
 
-handoff: final-top views-top eco-top views-eco
+# self-contained constraints, one file a mode, written from the delivered
+# netlist and then read alone on it with its parasitics
+# arguments: netlist, parasitics, output stem
+define mode_sdc
+	for mode in func shift; do \
+	  for action in write check; do \
+	    FLOW_HOME=$(FLOW_HOME) ACTION=$$action MODE=$$mode SDC=$(3)_$$mode.sdc PROJECT_SDC=$(pcrf_top_SDC) \
+	      SLICE_LIB=build/pcrf_slice/views/pcrf_slice_slow.lib NETLIST=$(1) SPEF=$(2) \
+	      sta -no_splash -exit scripts/handoff_sdc.tcl > $(3)_$${mode}_$$action.log 2>&1 || \
+	      { echo "FAIL $(3)_$$mode.sdc: see $(3)_$${mode}_$$action.log"; exit 1; }; \
+	  done; \
+	  grep -h '^PASS' $(3)_$${mode}_check.log; \
+	done
+endef
+
+handoff: final-top views-top eco-top views-eco scripts/handoff_sdc.tcl
 	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)
+	mkdir -p $(HANDOFF)/logs
 	cp build/pcrf_top/final/final.gds $(HANDOFF)/pcrf_top.gds
 	cp build/pcrf_top/views/pcrf_top.lef $(HANDOFF)/pcrf_top.lef
 	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/pcrf_top.v
@@ -22,12 +42,16 @@ handoff: final-top views-top eco-top views-eco
 	cp $(ECO_TOP)/views/pcrf_top.lef $(HANDOFF)/pcrf_top_eco.lef
 	cp $(ECO_RESULTS)/6_final.v $(HANDOFF)/pcrf_top_eco.v
 	cp $(ECO_RESULTS)/6_final.spef $(HANDOFF)/pcrf_top_eco.spef
-	for corner in slow fast; do \
+	for corner in slow fast typical; do \
 	  cp build/pcrf_top/views/pcrf_top_$$corner.lib $(HANDOFF)/pcrf_top_$$corner.lib && \
-	  cp $(ECO_TOP)/views/pcrf_top_$$corner.lib $(HANDOFF)/pcrf_top_eco_$$corner.lib || exit 1; \
+	  cp $(ECO_TOP)/views/pcrf_top_$$corner.lib $(HANDOFF)/pcrf_top_eco_$$corner.lib && \
+	  cp build/pcrf_slice/views/pcrf_slice_$$corner.lib $(HANDOFF)/pcrf_slice_$$corner.lib || exit 1; \
 	done
-	cp $(pcrf_top_SDC) $(HANDOFF)/pcrf_top.sdc
+	$(call mode_sdc,$(HANDOFF)/pcrf_top.v,$(HANDOFF)/pcrf_top.spef,$(HANDOFF)/pcrf_top)
+	$(call mode_sdc,$(HANDOFF)/pcrf_top_eco.v,$(HANDOFF)/pcrf_top_eco.spef,$(HANDOFF)/pcrf_top_eco)
+	mv $(HANDOFF)/*.log $(HANDOFF)/logs/
 	cp build/pcrf_slice/final/final.gds $(HANDOFF)/pcrf_slice.gds
+	cp build/pcrf_slice/views/pcrf_slice.lef $(HANDOFF)/pcrf_slice.lef
 	cp $(SLICE_RESULTS)/6_final.v $(HANDOFF)/pcrf_slice.v
 	cp $(SLICE_RESULTS)/6_final.spef $(HANDOFF)/pcrf_slice.spef
 	python3 scripts/pin_order.py $(ECO_TOP)/final.def $(HANDOFF)/pcrf_top_pins.csv
