@@ -153,13 +153,13 @@ checked by the chip team against the block's timing model.
 Pins
 ----
 
-The block's die is 174.69 um wide and 349.38 um tall, and its core lies one
-row inside it at the bottom and the top (174.42 by 348.84 um), as measured in
-the run record top-n8-layout. The outline and the pins are fixed at RTL
-freeze (design plan, section RTL freeze). Pins on the west and east edges are
+The block's die is 146.07 um wide and 292.14 um tall (42,673 um2), and its
+core lies one row inside it at the bottom and the top (145.80 by 291.60 um),
+as signed off in the run record signoff-outline. The outline and the pins
+are fixed (design plan, section RTL freeze). Pins on the west and east edges are
 on M4, and pins on the north and south edges on M5. Lane ``l`` of an edge
 means the ``l``-th sixteenth of that edge, counted from the north, which
-matches the ALU lane pitch. A sixteenth of the west or east edge is 21.836 um.
+matches the ALU lane pitch. A sixteenth of the west or east edge is 18.259 um.
 
 .. list-table::
    :header-rows: 1
@@ -197,9 +197,8 @@ The block routes its signals on M1 to M7 and carries its power grid on M8 and
 M9, so it leaves no layer for chip wiring across it. Its supply is taken from
 the M8 and M9 grid. The 3% static drop allowed on each rail is budgeted inside
 the block, so the chip's own drop to the block's grid adds to it. The slice's
-sign-off measured 0.63% (run record slice-n8-layout-and-signoff), and the
-top's 1.01% on VDD and 0.84% on VSS (run record top-ir-drop), both with the
-supply taken as ideal at the top's M9 straps.
+sign-off measured 0.59% and the top's 1.69% (run record signoff-outline),
+both with the supply taken as ideal at the top's M9 straps.
 
 Scan
 ----
@@ -246,15 +245,30 @@ outline and pins.
        obstructions on the signal layers, and ``VDD`` and ``VSS`` on the M8 and
        M9 grid.
    * - Liberty
-     - Timing model of ``pcrf_top`` in the functional mode at the slow and the
-       fast corner, each written in a session of its own.
+     - Timing models of ``pcrf_top`` before and after the ECO and of
+       ``pcrf_slice``, in the functional mode at the slow, fast and typical
+       corners, each written in a session of its own. The typical models rest
+       on the macros' typical-only view, as every corner does.
    * - Netlist
      - Verilog netlist of the routed top and of the slice, with scan chains.
    * - SPEF
-     - Parasitics of the routed top and of the slice. One set of RC rules
-       serves both corners.
+     - Parasitics of the routed top (before and after the ECO) and of the
+       slice, one file each. The PDK gives one set of RC rules, which serves
+       the slow, fast and typical corners alike, so one SPEF per level stands
+       for every corner; sign-off extracts its own with the same rules.
    * - SDC
-     - Constraints of the functional and the shift mode, as used for sign-off.
+     - ``pcrf_top_func.sdc`` and ``pcrf_top_shift.sdc`` (and the same for
+       ``pcrf_top_eco``): self-contained constraints of each mode, written
+       from the delivered netlist and parasitics, with every port delay as a
+       number counted from the clock pin of a register of the port's clock.
+       The hand-off reads each file alone on the delivered netlist and
+       parasitics with the slice's slow model and finds no unconstrained
+       endpoint but the first stages of the two reset synchronisers, whose
+       inputs are asynchronous (``logs/``). The shift-mode files are checked
+       with their case analysis on ``scan_en`` lifted, because the checking
+       timer passes no clock edge through a clock gate whose test enable is
+       held at 1; with it held, every gated register reads as unclocked
+       there.
    * - Pin order
      - ``pcrf_top_pins.csv``: every signal pin with its edge, its position
        along that edge from the north or west end, its layer and its place,
@@ -270,5 +284,7 @@ the hold margin at the macro write pins, and the power and static drop. The
 slice's sign-off puts the four macros of a slice at 29.2 mW of its 32.5 mW
 (run record slice-n8-layout-and-signoff). No port path passes through a macro,
 so the port timing in the block's Liberty model does not rest on the SRAM
-model. The outline, areas and chain lengths in the design plan are measured on
-the layouts of the run records slice-n8-layout-and-signoff and top-n8-layout.
+model. The outline and areas in the design plan are measured on the layouts
+of the run record signoff-outline. The hand-off does not cover the chip's own
+drop to the block's grid, the power of any workload other than the bench's,
+or a model of the macros other than the typical one.
