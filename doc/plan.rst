@@ -469,19 +469,25 @@ bits.
 
 The added logic holds 27 flops, a 3-bit age count for each of the eight
 collectors and the 3-bit ``AGE_LIMIT``, and synthesizes alone to 235 cells.
-Timing repair in the ECO added 225 more cells (run record
-eco-age-priority).
+On the top at the specification's outline, timing repair and the scan
+enable buffer of the new flops add 160 more cells (run record eco-outline).
 
 The ECO removes the placement blockage kept for the change (section Room for
 the late change) and puts the added cells there, except the 59 cells that
 drive an existing D pin, which stand beside that flop. Every existing cell is
-locked while the new cells are legalised and repaired, so none moves. The new
-flops take their clock from the nearest leaves of the existing tree, at most
-four to a leaf, and no clock buffer is added. They are scan flops, inserted
-into chain 17 ahead of its nearest flop, which makes that chain 988 flops
-long instead of 961 (section Scan chains gives the frozen counts). The touched nets are routed again incrementally. The outline, the pins,
-the macros and the slices do not change, and the sign-off of the ECO
-database holds them to the signed-off top with a frozen table.
+locked while the new cells are legalised and repaired, so none moves. The
+paths that the change lengthens run through existing cells, which repair may
+not touch, so after the route the existing cells on paths short of 15 ps
+move to a faster threshold of the same footprint in place (160 cells), and
+a swap that leaves hold within 10 ps is taken back. The new flops take their
+clock from the nearest leaves of the existing tree, at most four to a leaf,
+and no clock buffer is added. They are scan flops with a scan enable buffer
+of their own, inserted into chain 17 ahead of its nearest flop, which makes
+that chain 988 flops long instead of 961 (section Scan chains gives the
+frozen counts). The touched nets are routed again incrementally. The
+outline, the pins, the macros and the slices do not change, and the
+sign-off of the ECO database holds them to the signed-off top with a frozen
+table.
 
 Clocking
 --------
