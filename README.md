@@ -87,6 +87,11 @@ Open and listed:
   every output from a start of zeros. The sign-off command's own proof cuts
   the macros out and cannot show it, so they stay listed in its runs, where
   the mutant check passes its bars.
+- The starvation run shows the wait unbounded with the age priority off (limit
+  0), but was not run on the frozen RTL, which lacks `AGE_LIMIT`; the model's
+  plain age order stands in for it (`runs/eco-outline.rst`).
+- `make handoff` was run on the build of the signed-off layouts, not yet from
+  a clean checkout.
 - An urgent request can pass an older request of its own warp and make both
   leave a cycle later (design review, row R14), which the specification
   states.
