@@ -14,6 +14,10 @@ build/%/synth/synth.v: $$(call stamp,tools/synth.tcl $$($$*_RTL) $$($$*_SDC))
 	TMPDIR=/tmp FLOW_HOME=$(FLOW_HOME) $(SYNTH_TOOL) tools/synth.tcl $* $(@D) $($*_SDC) $($*_RTL) \
 	  2>&1 | tee $(@D)/synth.log
 
+# The top reads the slice's slow view, once there is one, to time the paths
+# into and out of the slices, so a new view synthesizes the top again.
+build/pcrf_top/synth/synth.v: $(call stamp,$(wildcard build/pcrf_slice/views/pcrf_slice_slow.lib))
+
 synth-slice: build/pcrf_slice/synth/synth.v
 
 # late change
