@@ -19,10 +19,7 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 # therefore stands over both ends of the slice, 0.3 um inside it and so
 # clear of its signal pins, and one over its middle; the others are spread
 # evenly between them. Each band holds two pairs, one 2 um from the core's
-# edge, where the pins are, and one inside the band. The band's rails end at
-# the slices and are fed from one side there, so in the east band, whose
-# rows beside the slices are the densest, the inner pair stands a third of
-# the way from the slices. Three pairs took
+# edge, where the pins are, and one halfway to the slices. Three pairs took
 # too many of the vertical tracks that the band's wires need, under their
 # via stacks, and one pair at the edge left the band's rails 4 to 5% short.
 # The slices share one column, so any of them gives its edges.
@@ -43,9 +40,9 @@ set slice_last [expr {[$slice xMax] / $dbu - 0.3 - $m7_pair}]
 set east_last [expr {$core_east - 2.0 + $m7_width / 2 - $m7_pair}]
 set slice_pitch [expr {round(($slice_last - $slice_first) / 10 * $dbu) / $dbu}]
 set west_pitch [expr {round(($slice_first - $west_first) / 2 * $dbu) / $dbu}]
-set east_pitch [expr {round(($east_last - $slice_last) * 2 / 3 * $dbu) / $dbu}]
+set east_pitch [expr {round(($east_last - $slice_last) / 2 * $dbu) / $dbu}]
 foreach {first count pitch} [list $west_first 2 $west_pitch $slice_first 11 $slice_pitch \
-    [expr {$east_last - $east_pitch}] 2 $east_pitch] {
+    [expr {$slice_last + $east_pitch}] 2 $east_pitch] {
   add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $pitch \
     -offset [expr {$first + $m7_width / 2 - $core_west}] -number_of_straps $count -starts_with POWER \
     -extend_to_boundary
