@@ -130,3 +130,14 @@ table.
      - incremental route of 2,762 nets
      - 0
      - 42,673 (die, unchanged)
+   * - ``make-signoff-outline``
+     - ff21797
+     - slice and top, 8, from a clean checkout
+     - ``make signoff``, stopped after the top: slice SIGNOFF PASS, top FAIL on
+       the drop (2.0001% on VSS)
+     - +30.6 slice, +28.0 top
+     - 0
+     - +9.6 slice, +5.7 top
+     - closed in detailed route
+     - 0
+     - 42,673 (die)
