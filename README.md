@@ -16,16 +16,20 @@ height, the column of eight abutting slices with the channel between slices
 
 ## Targets and results
 
-The frozen design is signed off at the specification's outline: the slice
-and the top each gave SIGNOFF PASS in a whole run on the layouts of commit
-ed11658 (`runs/signoff-outline.rst`), with the outline goal met (die
-146.07 x 292.14 um, 42,673 um2, against at most 42,750 um2), and every own
-check passes on those layouts. The late change's ECO on that database gave
-SIGNOFF PASS too (`runs/eco-outline.rst`, script of commit d4d9af5). Times
-are at the slow corner (SS, 0.63 V, 100 C, 5% OCV) for setup and at the fast
-corner for hold. Figures on paths
+The design is not signed off as this repository builds it. At the
+specification's outline (die 146.07 x 292.14 um, 42,673 um2, against at most
+42,750 um2) the slice and the top each gave SIGNOFF PASS in a whole run on
+the layouts of the build of commit ed11658 (`runs/signoff-outline.rst`),
+every own check passed on those layouts, and the late change's ECO on that
+database gave SIGNOFF PASS too (`runs/eco-outline.rst`). That build's top,
+however, had been synthesized against the frozen slice's timing view, a make
+fault now fixed. The top that a clean checkout builds passed every check of
+a whole run but the static drop, 2.0001% on VSS against 2%
+(`runs/make-signoff-outline.rst`), which stands in `signoff/pending`; its
+ECO and own checks were not run. Times are at the slow corner (SS, 0.63 V,
+100 C, 5% OCV) for setup and at the fast corner for hold. Figures on paths
 through the SRAM macros, power and IR drop rest on the macros' typical-only
-view and are estimates.
+view and are estimates. The table gives the figures of the ed11658 build.
 
 | Target (specification) | Frozen design (commit ed11658) | After the ECO | Status |
 |---|---|---|---|
@@ -72,11 +76,18 @@ the patched RTL (and not to the frozen one) and the directed starvation run
 slow, fast and typical corners, netlists, SPEF, a self-contained SDC for each
 mode, the ECO database, the pin order and the figures to `build/handoff`
 (`doc/integration.rst`, section Hand-off views). Release 1.0 is not cut: the
-clean `make signoff` run and the release runs of the sign-off command on
-these layouts are still to do.
+clean `make signoff` run stopped at the top's drop, and the release runs of
+the sign-off command have not been made.
 
 Open and listed:
 
+- The top built from a clean checkout drops 2.0001% on VSS against the 2%
+  budget, in the east band beside the slices, where the band's rails end and
+  are fed from one side (`signoff/pending`); a strap pair moved nearer the
+  slices cost 20 to 26 ps of setup and was taken back. Its other checks
+  pass (+28.0 ps setup, +5.7 ps hold). The ECO and the own checks have not
+  been repeated on that build, so the figures in the table above come from
+  the ed11658 build.
 - A mutant that survives in the top's and the ECO's runs: one bit of the
   choice of the lowest free collector stuck at 0. It changes which collector
   takes a request, and with it only operand lanes whose `bnd_mask` bit is 0,
