@@ -645,24 +645,32 @@ proc slvt_share {} {
 set swapped_cells [dict create]
 set kept_thresholds [dict create]
 set hold_goal 10
-proc threshold_swaps {goal} {
-  global db start_places swapped_cells
-  for {set round 0} {$round < 8 && [worst_slack -corner slow -max] < $goal} {incr round} {
-    set candidates [dict create]
-    foreach path_end [find_timing_paths -path_delay max -corner slow -slack_max $goal \
-        -group_path_count 2000 -endpoint_path_count 1] {
-      foreach pin [[$path_end path] pins] {
-        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-        if {$inst ne "NULL" && [dict exists $start_places [$inst getName]]} {
-          dict set candidates [$inst getName] $inst
-        }
+
+# start cells on the paths of one corner and kind that are short of a goal
+proc start_cells_on_paths {delay corner goal count} {
+  global start_places
+  set cells [dict create]
+  foreach path_end [find_timing_paths -path_delay $delay -corner $corner -slack_max $goal \
+      -group_path_count $count -endpoint_path_count 1] {
+    foreach pin [[$path_end path] pins] {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      if {$inst ne "NULL" && [dict exists $start_places [$inst getName]]} {
+        dict set cells [$inst getName] $inst
       }
     }
+  }
+  return $cells
+}
+
+proc threshold_swaps {goal} {
+  global db start_places swapped_cells kept_thresholds hold_goal
+  for {set round 0} {$round < 8 && [worst_slack -corner slow -max] < $goal} {incr round} {
+    set candidates [start_cells_on_paths max slow $goal 2000]
     set swaps 0
     dict for {name inst} $candidates {
       set master [$inst getMaster]
       if {[$master isBlock] || [regexp {^(SDF|DFF|ICG)} [$master getName]]} continue
-      if {[dict exists $::kept_thresholds $name]} continue
+      if {[dict exists $kept_thresholds $name]} continue
       set faster [faster_flavour [$master getName]]
       set new_master [expr {$faster eq "" ? "NULL" : [$db findMaster $faster]}]
       if {$new_master eq "NULL" || [$new_master getWidth] != [$master getWidth]} continue
@@ -670,24 +678,22 @@ proc threshold_swaps {goal} {
       dict set swapped_cells $name 1
       incr swaps
     }
+
     # a swap that leaves a hold path short is taken back and not tried again
     set reverted 0
     foreach corner {slow fast} {
-      foreach path_end [find_timing_paths -path_delay min -corner $corner -slack_max $::hold_goal \
-          -group_path_count 1000 -endpoint_path_count 1] {
-        foreach pin [[$path_end path] pins] {
-          set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-          if {$inst eq "NULL" || ![dict exists $swapped_cells [$inst getName]]} continue
-          $inst swapMaster [$db findMaster [lindex [dict get $start_places [$inst getName]] 3]]
-          dict unset swapped_cells [$inst getName]
-          dict set ::kept_thresholds [$inst getName] 1
-          incr reverted
-        }
+      dict for {name inst} [start_cells_on_paths min $corner $hold_goal 1000] {
+        if {![dict exists $swapped_cells $name]} continue
+        $inst swapMaster [$db findMaster [lindex [dict get $start_places $name] 3]]
+        dict unset swapped_cells $name
+        dict set kept_thresholds $name 1
+        incr reverted
       }
     }
+    set share [slvt_share]
     puts [format "threshold round %d: %d start cells on paths short of %d ps, %d swapped, %d taken back for hold, SLVT %.1f%%" \
-      $round [dict size $candidates] $goal $swaps $reverted [expr {100.0 * [slvt_share]}]]
-    if {!$swaps || [slvt_share] > 0.25} break
+      $round [dict size $candidates] $goal $swaps $reverted [expr {100.0 * $share}]]
+    if {!$swaps || $share > 0.25} break
   }
 }
 
