@@ -37,3 +37,7 @@ The committed flow therefore builds the top of this run. Its drop of
 2.0001% on VSS is listed in ``signoff/pending``; every other check of the
 slice and the top passed in this run. The ECO's sign-off and the project's
 own checks were not run on this build, and release 1.0 is not cut.
+
+.. image:: pcrf_top_rebuilt_final.png
+   :width: 300
+   :alt: Routed top as a clean checkout builds it, at 146.07 by 292.14 um
