@@ -258,7 +258,7 @@ diff -ruN a/model/pcrf_model.sv b/model/pcrf_model.sv
 diff -ruN a/tb/pcrf_tb.sv b/tb/pcrf_tb.sv
 --- a/tb/pcrf_tb.sv
 +++ b/tb/pcrf_tb.sv
-@@ -818,12 +818,21 @@
+@@ -784,12 +784,21 @@
      for (int w = 0; w < NUM_WARPS; w++) control_write(ADDR_OFFSET + 8'(w), stimulus.word());
    endtask
  
@@ -280,7 +280,7 @@ diff -ruN a/tb/pcrf_tb.sv b/tb/pcrf_tb.sv
      if (accepted_count != transfers + model.dropped + held_dropped)
        fail($sformatf("%0d requests accepted, %0d bundles taken and %0d dropped by resets", accepted_count, transfers,
                       model.dropped + held_dropped));
-@@ -1214,6 +1223,7 @@
+@@ -1180,6 +1189,7 @@
      // reset values of every address
      for (int a = 0; a < 256; a++) control_read(8'(a), value);
      expect_read(ADDR_CTRL, 1, "CTRL after reset");
@@ -288,7 +288,7 @@ diff -ruN a/tb/pcrf_tb.sv b/tb/pcrf_tb.sv
  
      // read and write
      for (int w = 0; w < NUM_WARPS; w++) control_write(ADDR_OFFSET + 8'(w), stimulus.word());
-@@ -1224,11 +1234,18 @@
+@@ -1190,11 +1200,18 @@
      expect_read(ADDR_CTRL, 1, "CTRL written with bit 0 set");
      control_write(ADDR_CONFIG, ~collectors);
      expect_read(ADDR_CONFIG, collectors, "CONFIG after a write");
@@ -308,7 +308,7 @@ diff -ruN a/tb/pcrf_tb.sv b/tb/pcrf_tb.sv
            (address >= ADDR_CONFLICT && address <= ADDR_PACKED)) continue;
        control_write(address, stimulus.word() | 32'h1);
      end
-@@ -1267,10 +1284,13 @@
+@@ -1233,10 +1250,13 @@
        control_write(ADDR_GRANTS, 0);
        control_read(ADDR_GRANTS, value);
        control_write(ADDR_CONFLICT + 8'(i % 4), 0);
@@ -322,7 +322,7 @@ diff -ruN a/tb/pcrf_tb.sv b/tb/pcrf_tb.sv
  
      // PACK_EN off stops PACKED
      control_write(ADDR_CTRL, 0);
-@@ -1306,6 +1326,7 @@
+@@ -1272,6 +1292,7 @@
    bit arbitration_pack;
    int arbitration_cases;
    int arbitration_skipped;
@@ -330,7 +330,7 @@ diff -ruN a/tb/pcrf_tb.sv b/tb/pcrf_tb.sv
  
    // one lane of every pair stored in a listed slice, alternating between the even and the odd lane
    function automatic bit [15:0] slice_lanes(bit [3:0] warp, bit [7:0] slices, int phase);
-@@ -1368,12 +1389,13 @@
+@@ -1334,12 +1355,13 @@
  
      // a case that may find every collector taken is kept out of the batches
      drain();
@@ -345,7 +345,7 @@ diff -ruN a/tb/pcrf_tb.sv b/tb/pcrf_tb.sv
      planned = arbitration_fits(plan);
      if (!planned) begin
        arbitration_flush();
-@@ -1393,7 +1415,7 @@
+@@ -1359,7 +1381,7 @@
        timing.add(items[i].accepted, items[i].warp, items[i].source[0], items[i].source[1], items[i].source[2], items[i].mask,
                   items[i].record.offset[0]);
      end
@@ -354,7 +354,7 @@ diff -ruN a/tb/pcrf_tb.sv b/tb/pcrf_tb.sv
      if (!planned || !arbitration_fits(timing)) begin
        arbitration_skipped += 1 + (planned ? batch_count : 0);
        arbitration_flush(1);
-@@ -1425,6 +1447,27 @@
+@@ -1391,6 +1413,27 @@
                       hold > 0 ? $sformatf(" with bnd_ready low until edge %0d", ready_edge) : "", report));
      end
  
@@ -382,7 +382,7 @@ diff -ruN a/tb/pcrf_tb.sv b/tb/pcrf_tb.sv
      for (int b = 0; b < 4; b++) batch_expected[b] += timing.conflict[b];
      batch_expected[4] += timing.grants;
      batch_expected[5] += timing.second_grants;
-@@ -1642,6 +1685,187 @@
+@@ -1608,6 +1651,265 @@
      pass();
    endtask
  
@@ -567,14 +567,93 @@ diff -ruN a/tb/pcrf_tb.sv b/tb/pcrf_tb.sv
 +    pass();
 +  endtask
 +
++  // starvation without the age priority
++
++  localparam int FROZEN_OLDER = 6;
++  localparam int FROZEN_LIMITS [2] = '{2, 7};
++
++  // The block as frozen has no AGE_LIMIT and keeps the plain age order, so the run leaves address 0x02 alone
++  // and passes only when the wait of the diverged request outgrows the bound that the age priority keeps at the
++  // largest limit. On the patched block the wait stays within that bound and the run fails.
++  task automatic run_age_frozen();
++    longint latency [FROZEN_OLDER + 1];
++    longint bound [FROZEN_OLDER + 1][2];
++    string rows [$];
++    string order_misses [$];
++    int above = 0;
++    power_up();
++    for (int w = 0; w < NUM_WARPS; w++) control_write(ADDR_OFFSET + 8'(w), w % 8);
++    init_registers();
++    arbitration_pack = 1;
++
++    for (int older = 1; older <= FROZEN_OLDER; older++) begin
++      int bank = older % 4;
++      request_item items [$];
++      int at [$];
++      longint base;
++      pcrf_timing plain;
++      longint plain_latency;
++      string columns = "";
++
++      age_items(bank, older, items, at);
++      drain();
++      base = cycle + 4;
++      ready_from = 0;
++      ready_mode = READY_FROM;
++      foreach (items[i]) send(items[i], base + at[i]);
++      foreach (items[i]) wait_offered(items[i]);
++      drain();
++
++      plain = age_timing(items);
++      plain.predict(arbitration_pack, 0, 0);
++      if (!arbitration_fits(plain)) fail($sformatf("bench: %0d older requests have no exact timing in the plain age order", older));
++      latency[older] = items[older].record.offered - items[older].accepted;
++      plain_latency = plain.offered[older] - items[older].accepted;
++      if (latency[older] != plain_latency)
++        order_misses.push_back($sformatf("%0d older: diverged request offered %0d edges after acceptance, the plain age order gives %0d",
++                                         older, latency[older], plain_latency));
++      if (older > 1 && latency[older] <= latency[older - 1])
++        order_misses.push_back($sformatf("%0d older: diverged request offered %0d edges after acceptance, no later than with %0d older",
++                                         older, latency[older], older - 1));
++
++      // bound of the age priority for the same requests, with k and the queued bundles of its grant order
++      foreach (FROZEN_LIMITS[n]) begin
++        pcrf_timing timing = age_timing(items);
++        int peers;
++        longint queued;
++        timing.predict(arbitration_pack, 0, FROZEN_LIMITS[n]);
++        if (!arbitration_fits(timing))
++          fail($sformatf("bench: %0d older requests have no exact timing at age limit %0d", older, FROZEN_LIMITS[n]));
++        peers = timing.urgent_peers[older] < 0 ? 0 : timing.urgent_peers[older];
++        queued = timing.offered[older] - timing.ready[older];
++        bound[older][n] = 6 + FROZEN_LIMITS[n] + peers + queued;
++        columns = {columns, $sformatf(" %2d %6d %6d", peers, queued, bound[older][n])};
++      end
++      if (latency[older] > bound[older][1]) above++;
++      rows.push_back($sformatf("AGE frozen %5d %7d %5d%s", older, latency[older], plain_latency, columns));
++    end
++
++    $display("AGE frozen older latency plain k(2) queued bound(2) k(7) queued bound(7)");
++    foreach (rows[i]) $display("%s", rows[i]);
++    $display("older counts above the bound at limit %0d: %0d of %0d", FROZEN_LIMITS[1], above, FROZEN_OLDER);
++    $display("FIGURE age_frozen_excess_cycles %0d", latency[FROZEN_OLDER] - bound[FROZEN_OLDER][1]);
++
++    if (latency[FROZEN_OLDER] <= bound[FROZEN_OLDER][1])
++      miss($sformatf("%0d older: diverged request offered %0d edges after acceptance, within the bound %0d of the age priority at limit %0d",
++                     FROZEN_OLDER, latency[FROZEN_OLDER], bound[FROZEN_OLDER][1], FROZEN_LIMITS[1]));
++    foreach (order_misses[i]) miss(order_misses[i]);
++    pass();
++  endtask
++
    // resets
  
    bit background;
-@@ -1841,6 +2065,7 @@
+@@ -1807,6 +2109,8 @@
        "csr": run_csr();
        "resets": run_resets();
        "arbitration": run_arbitration();
 +      "age": run_age();
++      "age_frozen": run_age_frozen();
        default: fail($sformatf("unknown test %s", test));
      endcase
    end
