@@ -48,17 +48,33 @@ $(BENCH_RUNS:%=bench-poppy-%): bench-poppy-%:
 # the bench of the late change, from the patched copy
 ECO_BENCH_RUNS := $(BENCH_RUNS) age
 
-.PHONY: bench-eco $(ECO_BENCH_RUNS:%=bench-eco-%)
+.PHONY: bench-eco $(ECO_BENCH_RUNS:%=bench-eco-%) bench-eco-age_frozen
 
 bench-eco: $(ECO_BENCH_RUNS:%=bench-eco-%)
 	$(call bench_verdict,eco,$(ECO_BENCH_RUNS))
 
-$(ECO_BENCH_RUNS:%=bench-eco-%): bench-eco-%: $(ECO_SRC)/applied
+# The starvation run of the frozen RTL is made here too, on the patched copy, where it must fail because the
+# age priority bounds the wait.
+$(ECO_BENCH_RUNS:%=bench-eco-%) bench-eco-age_frozen: bench-eco-%: $(ECO_SRC)/applied
 	@mkdir -p $(BENCH_DIR)/eco
 	@cd $(ECO_SRC) && poppy sim -f tb/files.f --threads $(BENCH_THREADS) \
 	  --top $(BENCH_TOP) --seed $(BENCH_SEED) $(call bench_plusargs,$*) \
 	  > $(abspath $(BENCH_DIR))/eco/$*.log 2>&1; echo $$? > $(abspath $(BENCH_DIR))/eco/$*.log.rc
 	@echo "eco $*: $$(grep -m1 -h 'BENCH' $(BENCH_DIR)/eco/$*.log || echo no verdict)"
+
+# the age run's starvation case on the frozen RTL, with the patched bench and model
+FROZEN_LIST := $(BENCH_DIR)/frozen/files.f
+
+.PHONY: bench-age-frozen
+
+bench-age-frozen: $(ECO_SRC)/applied
+	@mkdir -p $(BENCH_DIR)/frozen
+	@sed -e 's#^\(model\|tb\)/#$(abspath $(ECO_SRC))/\1/#' $(BENCH_LIST) > $(FROZEN_LIST)
+	@poppy sim -f $(FROZEN_LIST) --threads $(BENCH_THREADS) \
+	  --top $(BENCH_TOP) --seed $(BENCH_SEED) $(call bench_plusargs,age_frozen) \
+	  > $(BENCH_DIR)/frozen/age_frozen.log 2>&1; echo $$? > $(BENCH_DIR)/frozen/age_frozen.log.rc
+	@echo "frozen age_frozen: $$(grep -m1 -h 'BENCH' $(BENCH_DIR)/frozen/age_frozen.log || echo no verdict)"
+	$(call bench_verdict,frozen,age_frozen)
 
 # Verilator as the sign-off bench check builds it, from a random start
 BENCH_VERILATOR := $(BENCH_DIR)/verilator/obj/bench
