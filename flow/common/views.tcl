@@ -24,6 +24,9 @@ file mkdir $::env(VIEW_DIR)
 set design $::env(DESIGN_NAME)
 write_timing_model -corner $corner -library_name ${design}_$corner \
   $::env(VIEW_DIR)/${design}_$corner.lib
+if {$::env(VIEW_STAGE) in {5_route 6_final}} {
+  write_spef $::env(VIEW_DIR)/${design}_$corner.spef
+}
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$design.lef
 }
