@@ -30,32 +30,38 @@ define mode_sdc
 	done
 endef
 
-handoff: final-top views-top eco-top views-eco scripts/handoff_sdc.tcl
+# A clean checkout first builds every level, since the top's make reads the
+# slice's views that the first one writes.
+handoff:
+	$(MAKE) --no-print-directory all
+	$(MAKE) --no-print-directory handoff-files
+
+handoff-files: views-top views-eco scripts/handoff_sdc.tcl
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/logs
 	cp build/pcrf_top/final/final.gds $(HANDOFF)/pcrf_top.gds
 	cp build/pcrf_top/views/pcrf_top.lef $(HANDOFF)/pcrf_top.lef
 	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/pcrf_top.v
-	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/pcrf_top.spef
 	cp $(ECO_TOP)/final.gds $(HANDOFF)/pcrf_top_eco.gds
 	cp $(ECO_RESULTS)/6_final.odb $(HANDOFF)/pcrf_top_eco.odb
 	cp $(ECO_TOP)/views/pcrf_top.lef $(HANDOFF)/pcrf_top_eco.lef
 	cp $(ECO_RESULTS)/6_final.v $(HANDOFF)/pcrf_top_eco.v
-	cp $(ECO_RESULTS)/6_final.spef $(HANDOFF)/pcrf_top_eco.spef
 	for corner in slow fast typical; do \
 	  cp build/pcrf_top/views/pcrf_top_$$corner.lib $(HANDOFF)/pcrf_top_$$corner.lib && \
 	  cp $(ECO_TOP)/views/pcrf_top_$$corner.lib $(HANDOFF)/pcrf_top_eco_$$corner.lib && \
-	  cp build/pcrf_slice/views/pcrf_slice_$$corner.lib $(HANDOFF)/pcrf_slice_$$corner.lib || exit 1; \
+	  cp build/pcrf_slice/views/pcrf_slice_$$corner.lib $(HANDOFF)/pcrf_slice_$$corner.lib && \
+	  cp build/pcrf_top/views/pcrf_top_$$corner.spef $(HANDOFF)/pcrf_top_$$corner.spef && \
+	  cp $(ECO_TOP)/views/pcrf_top_$$corner.spef $(HANDOFF)/pcrf_top_eco_$$corner.spef && \
+	  cp build/pcrf_slice/views/pcrf_slice_$$corner.spef $(HANDOFF)/pcrf_slice_$$corner.spef || exit 1; \
 	done
-	$(call mode_sdc,$(HANDOFF)/pcrf_top.v,$(HANDOFF)/pcrf_top.spef,$(HANDOFF)/pcrf_top)
-	$(call mode_sdc,$(HANDOFF)/pcrf_top_eco.v,$(HANDOFF)/pcrf_top_eco.spef,$(HANDOFF)/pcrf_top_eco)
+	$(call mode_sdc,$(HANDOFF)/pcrf_top.v,$(HANDOFF)/pcrf_top_slow.spef,$(HANDOFF)/pcrf_top)
+	$(call mode_sdc,$(HANDOFF)/pcrf_top_eco.v,$(HANDOFF)/pcrf_top_eco_slow.spef,$(HANDOFF)/pcrf_top_eco)
 	mv $(HANDOFF)/*.log $(HANDOFF)/logs/
 	cp build/pcrf_slice/final/final.gds $(HANDOFF)/pcrf_slice.gds
 	cp build/pcrf_slice/views/pcrf_slice.lef $(HANDOFF)/pcrf_slice.lef
 	cp $(SLICE_RESULTS)/6_final.v $(HANDOFF)/pcrf_slice.v
-	cp $(SLICE_RESULTS)/6_final.spef $(HANDOFF)/pcrf_slice.spef
 	python3 scripts/pin_order.py $(ECO_TOP)/final.def $(HANDOFF)/pcrf_top_pins.csv
 	cp runs/signoff.csv $(HANDOFF)/signoff_figures.csv
 	ls -l $(HANDOFF)
 
-.PHONY: views-top views-eco handoff
+.PHONY: views-top views-eco handoff handoff-files
