@@ -48,6 +48,19 @@ foreach {first count pitch} [list $west_first 2 $west_pitch $slice_first 11 $sli
     -extend_to_boundary
 }
 
+# rail feed beside the slices
+# The east band's rails end at the slice column, 14 um from the inner pair,
+# and the repair buffers of the slices' operand pins crowd those ends. A
+# narrow pair 1 um out from the column feeds them there. An inner pair of
+# full width moved nearer the slices cost 20 ps of setup or more, and the
+# same narrow pair in the west band left the late change's wires no room
+# to route beside the arbiter.
+set edge_width 0.16
+set edge_first [expr {[$slice xMax] / $dbu + 1.0}]
+add_pdn_stripe -grid core -layer M7 -width $edge_width -spacing $m7_spacing -pitch 10.0 \
+  -offset [expr {$edge_first + $edge_width / 2 - $core_west}] -number_of_straps 1 -starts_with POWER \
+  -extend_to_boundary
+
 # M8 and M9 straps
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 2.0 \
   -extend_to_boundary
