@@ -214,18 +214,26 @@ flat-timing-eco:
 # Every level from a clean checkout to GDS and the late change's ECO, the
 # sign-off command at each level (the slice first, since the top's levels
 # check reads its run) and on the ECO database, then the project's own checks.
-# The command runs with the release bars, under which an open item fails, and
-# records its figures in runs/signoff.csv.
-RELEASE_SIGNOFF := signoff run -j $(THREADS) --release --record
+# SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv.
+SIGNOFF_ARGS ?=
 
 signoff:
 	$(MAKE) --no-print-directory all
-	$(RELEASE_SIGNOFF) signoff/pcrf_slice.toml
-	$(RELEASE_SIGNOFF) signoff/pcrf_top.toml
+	signoff run -j $(THREADS) $(SIGNOFF_ARGS) signoff/pcrf_slice.toml
+	signoff run -j $(THREADS) $(SIGNOFF_ARGS) signoff/pcrf_top.toml
 	$(MAKE) --no-print-directory eco-src synth-eco
-	$(RELEASE_SIGNOFF) signoff/pcrf_top_eco.toml
+	signoff run -j $(THREADS) $(SIGNOFF_ARGS) signoff/pcrf_top_eco.toml
 	$(MAKE) --no-print-directory build/pcrf_slice/3_place.def build/pcrf_top/3_place.def
 	$(MAKE) --no-print-directory check-targets flat-timing flat-timing-eco scan-sim-slice scan-sim-top \
 	  scan-sim-eco xcheck xcheck-eco equiv-slice equiv-top equiv-eco prove-slice bench-age-frozen
 
-.PHONY: flat-timing flat-timing-eco signoff
+# release
+# The sign-off command with the release bars on each configuration, after
+# make signoff: an open item fails, and the figures must lie within 2% of
+# runs/signoff.csv.
+release:
+	signoff run -j $(THREADS) --release --out build/signoff/pcrf_slice-release signoff/pcrf_slice.toml
+	signoff run -j $(THREADS) --release --out build/signoff/pcrf_top-release signoff/pcrf_top.toml
+	signoff run -j $(THREADS) --release --out build/signoff/pcrf_top_eco-release signoff/pcrf_top_eco.toml
+
+.PHONY: flat-timing flat-timing-eco signoff release

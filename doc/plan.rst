@@ -278,8 +278,9 @@ wiring-bound: the west band carries the writeback remap and the arbiter's
 lines to the slices, and the east band the rotation. Their split comes from
 the wires counted in the global route and from the detailed route of the
 top (see Derivations, section Vertical wiring in the bands). Each band holds
-a single pair of M7 power straps, beside the core's edge, so that its width
-is left to the vertical wires.
+two pairs of M7 power straps, and the east band a narrow pair beside the
+slices as well (see Power), so that most of its width is left to the
+vertical wires.
 
 The collector control, request queue and arbiter are kept, with the logic that
 feeds their registers and the slices' read, operand and dispatch pins, in a
@@ -596,7 +597,14 @@ straps of a plain pitch (2.38% before, run record top-ir-drop). Each band
 holds two pairs, one beside the core's edge and one halfway to the slices:
 with the edge pair alone the bands' dense middle rows dropped 5.0%, and with
 three pairs their via stacks took the vertical tracks that the bands' wires
-need (run record outline-attempts).
+need (run record outline-attempts). The bands' rails end at the slice
+column and are fed from one side, over 14 um in the east band, where the
+repair buffers of the slices' operand pins gather at the rail ends. A narrow
+pair of 0.16 um straps 1 um east of the column feeds them there, which took
+the worst drop of a rebuilt top from 2.0001% to 1.24% (run record
+top-rail-feed). The west band's rails, fed over 11 um, keep their grid,
+since a narrow pair there left the late change's wires no room beside the
+arbiter.
 
 Derivations
 -----------
