@@ -17,34 +17,34 @@ pcrf_top,bench_converged_rate_permille,1000
 pcrf_top,bench_latency_cycles,6
 pcrf_top,bench_packed_share_permille,31
 pcrf_top,bench_sustained_rate_permille,998
-pcrf_top,cell_area_um2,3727.23
+pcrf_top,cell_area_um2,3624.24
 pcrf_top,core_area_um2,42515.3
 pcrf_top,die_area_um2,42672.9
 pcrf_top,excepted_endpoints,1236
 pcrf_top,exceptions,8
-pcrf_top,hold_slack_ns,0.011505
+pcrf_top,hold_slack_ns,0.01113
 pcrf_top,max_delays_ns,10.952
 pcrf_top,period_ns,0.952
-pcrf_top,power_mw,280.886
-pcrf_top,setup_slack_ns,0.01553
-pcrf_top,synth_cells,17815
+pcrf_top,power_mw,280.423
+pcrf_top,setup_slack_ns,0.031554
+pcrf_top,synth_cells,17834
 pcrf_top,timed_endpoints,20624
-pcrf_top,wire_length_um,590182
+pcrf_top,wire_length_um,588464
 pcrf_top_eco,bench_age_bound_margin_cycles,0
 pcrf_top_eco,bench_converged_rate_permille,1000
 pcrf_top_eco,bench_latency_cycles,6
 pcrf_top_eco,bench_packed_share_permille,31
 pcrf_top_eco,bench_sustained_rate_permille,998
-pcrf_top_eco,cell_area_um2,3770.43
+pcrf_top_eco,cell_area_um2,3671.68
 pcrf_top_eco,core_area_um2,42515.3
 pcrf_top_eco,die_area_um2,42672.9
 pcrf_top_eco,excepted_endpoints,1248
 pcrf_top_eco,exceptions,8
-pcrf_top_eco,hold_slack_ns,0.010573
+pcrf_top_eco,hold_slack_ns,0.01129
 pcrf_top_eco,max_delays_ns,10.952
 pcrf_top_eco,period_ns,0.952
-pcrf_top_eco,power_mw,281.054
-pcrf_top_eco,setup_slack_ns,0.026633
-pcrf_top_eco,synth_cells,17937
+pcrf_top_eco,power_mw,280.592
+pcrf_top_eco,setup_slack_ns,0.022376
+pcrf_top_eco,synth_cells,17957
 pcrf_top_eco,timed_endpoints,20732
-pcrf_top_eco,wire_length_um,597064
+pcrf_top_eco,wire_length_um,595360
