@@ -86,4 +86,15 @@ EQUIV_ECO_NETLIST := $(ECO_RESULTS)/6_final.v
 equiv-eco: $(ECO_SRC)/applied tools/drop_outputs.py
 	$(call equiv_top,build/pcrf_top_eco/equiv,$(EQUIV_ECO_NETLIST),$(addprefix $(ECO_SRC)/,$(EQUIV_TOP_RTL)))
 
-.PHONY: equiv-slice equiv-top equiv-eco
+# the ECO database against the frozen RTL, which must give NOT-EQUIVALENT;
+# an error or no answer fails
+EQUIV_ECO_FROZEN := build/pcrf_top_eco/equiv_frozen
+
+equiv-eco-frozen:
+	! $(MAKE) --no-print-directory equiv-eco-frozen-run
+	grep -h 'Verdict: NOT-EQUIVALENT' $(EQUIV_ECO_FROZEN)/run.log
+
+equiv-eco-frozen-run: tools/drop_outputs.py
+	$(call equiv_top,$(EQUIV_ECO_FROZEN),$(EQUIV_ECO_NETLIST),$(EQUIV_TOP_RTL))
+
+.PHONY: equiv-slice equiv-top equiv-eco equiv-eco-frozen equiv-eco-frozen-run
