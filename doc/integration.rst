@@ -253,9 +253,11 @@ outline and pins.
      - Verilog netlist of the routed top and of the slice, with scan chains.
    * - SPEF
      - Parasitics of the routed top (before and after the ECO) and of the
-       slice, one file each. The PDK gives one set of RC rules, which serves
-       the slow, fast and typical corners alike, so one SPEF per level stands
-       for every corner; sign-off extracts its own with the same rules.
+       slice, one file for each of the slow, fast and typical corners, each
+       extracted in the session that writes the corner's timing model. The
+       PDK gives one set of RC rules for every corner, so the three files of
+       a level hold the same values; sign-off extracts its own with the same
+       rules.
    * - SDC
      - ``pcrf_top_func.sdc`` and ``pcrf_top_shift.sdc`` (and the same for
        ``pcrf_top_eco``): self-contained constraints of each mode, written
