@@ -155,7 +155,7 @@ Pins
 
 The block's die is 146.07 um wide and 292.14 um tall (42,673 um2), and its
 core lies one row inside it at the bottom and the top (145.80 by 291.60 um),
-as signed off in the run record signoff-outline. The outline and the pins
+as signed off in the run record release-1.0. The outline and the pins
 are fixed (design plan, section RTL freeze). Pins on the west and east edges are
 on M4, and pins on the north and south edges on M5. Lane ``l`` of an edge
 means the ``l``-th sixteenth of that edge, counted from the north, which
@@ -197,8 +197,9 @@ The block routes its signals on M1 to M7 and carries its power grid on M8 and
 M9, so it leaves no layer for chip wiring across it. Its supply is taken from
 the M8 and M9 grid. The 3% static drop allowed on each rail is budgeted inside
 the block, so the chip's own drop to the block's grid adds to it. The slice's
-sign-off measured 0.59% and the top's 1.69% (run record signoff-outline),
-both with the supply taken as ideal at the top's M9 straps.
+sign-off measured 0.59%, and the top's 1.24% before the late change and 1.28%
+after it (run records release-1.0 and eco-release), each with the supply
+taken as ideal at the top's M9 straps.
 
 Scan
 ----
@@ -207,10 +208,10 @@ The block has 21 scan chains, inserted after synthesis. Chains ``2s`` and
 ``2s + 1`` run through physical slice ``s``, chains 16 to 19 through the top's
 ``clk`` flops and chain 20 through its ``cfg_clk`` flops. Each chain holds
 flops of one clock, and the synchroniser flops are in no chain. The chains
-hold 46 to 994 flops, as measured in the run record top-n8-layout, and the
+hold 46 to 994 flops, as measured in the run record release-1.0, and the
 design plan, section Scan chains, gives the length of each. The late change's
 ECO adds its 27 flops to chain 17, which then holds 988 (run record
-eco-age-priority). The scan flops
+eco-release). The scan flops
 have only an inverted output, so a chain of odd length returns its input
 inverted.
 
@@ -287,6 +288,6 @@ slice's sign-off puts the four macros of a slice at 29.2 mW of its 32.5 mW
 (run record slice-n8-layout-and-signoff). No port path passes through a macro,
 so the port timing in the block's Liberty model does not rest on the SRAM
 model. The outline and areas in the design plan are measured on the layouts
-of the run record signoff-outline. The hand-off does not cover the chip's own
+of the run record release-1.0. The hand-off does not cover the chip's own
 drop to the block's grid, the power of any workload other than the bench's,
 or a model of the macros other than the typical one.

@@ -582,11 +582,11 @@ levels add, so the budget is shared between them.
    * - Top
      - Grid to the slice supply pins and the top's cell rails
      - 2%
-     - 1.69% (sign-off, run record signoff-outline)
+     - 1.24% (sign-off, run record release-1.0)
    * - Slice
      - Supply pins to the cells and the macro pins
      - 1%
-     - 0.59% (sign-off, run record signoff-outline)
+     - 0.59% (sign-off, run record release-1.0)
 
 The slice's sign-off gives 32.5 mW per slice, of which the four macros take
 29.2 mW, about 7.3 mW each. The macro figure rests on the PDK's typical model
@@ -729,17 +729,17 @@ The die adds one row at the bottom and the top and five sites at the sides.
 The slice takes 1,680 of the core's 2,700 sites, and the bands share the
 other 1,020 (see Vertical wiring in the bands). The column of 1,056 rows fits
 the core's 1,080 once the M6 grid is shifted (see Slice column). The areas
-below are measured on the layouts of the run record signoff-outline, taps
-counted.
+below are measured on the layouts of the run record release-1.0, taps
+counted, by the target check on the placed and the routed DEFs.
 
 ::
 
    A_macros                = 32 × 8.36 um × 33.6 um  =  8,988.7 um2
-   A_cells, placed         = 3,342.3 + 8 × 1,361.0   = 14,230.3 um2
-   A_cells, routed         = 3,869.1 + 8 × 1,488.1   = 15,773.9 um2
+   A_cells, placed         = 3,336.9 + 8 × 1,361.0   = 14,224.9 um2
+   A_cells, routed         = 3,766.1 + 8 × 1,488.1   = 15,670.9 um2
 
-   utilisation, placed = (14,230.3 + 8,988.7) / 42,515.3 = 54.6 %
-   utilisation, routed = (15,773.9 + 8,988.7) / 42,515.3 = 58.2 %
+   utilisation, placed = (14,224.9 + 8,988.7) / 42,515.3 = 54.6 %
+   utilisation, routed = (15,670.9 + 8,988.7) / 42,515.3 = 58.0 %
 
 The target check counts the placed figure, which lies 1.4 points under the
 target because the slice's cells and the top's were fewer at this pass than
