@@ -141,3 +141,33 @@ table.
      - closed in detailed route
      - 0
      - 42,673 (die)
+   * - ``top-rail-feed``
+     - e28383e
+     - top, 8
+     - final, sign-off drop and slack checks of six grids
+     - +31.6 (taken grid)
+     - 0
+     - +11.1
+     - closed in detailed route
+     - 0
+     - 42,673 (die)
+   * - ``release-1.0``
+     - 4863164
+     - slice, top and ECO, from a clean checkout
+     - ``make signoff`` and ``make release``, SIGNOFF PASS at every level
+     - +30.6 slice, +31.6 top, +22.4 ECO
+     - 0
+     - +9.6 slice, +11.1 top, +11.3 ECO
+     - closed in detailed route
+     - 0
+     - 3,135 slice, 42,673 top (die)
+   * - ``eco-release``
+     - 4863164
+     - top, 8, ECO
+     - ECO on the release top, whole sign-off, SIGNOFF PASS
+     - +22.4
+     - 0
+     - +11.3
+     - incremental route of 2,356 nets
+     - 0
+     - 42,673 (die, unchanged)

@@ -41,3 +41,7 @@ own checks were not run on this build, and release 1.0 is not cut.
 .. image:: pcrf_top_rebuilt_final.png
    :width: 300
    :alt: Routed top as a clean checkout builds it, at 146.07 by 292.14 um
+
+The drop was later mended at its cause by a narrow strap pair beside the
+slices (run record top-rail-feed), and the release run of that flow passed
+at every level (run record release-1.0).

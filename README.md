@@ -7,87 +7,85 @@ turns decoded operand requests into three-operand bundles for the ALU lanes.
 The top level `pcrf_top` holds eight copies of the hardened partition
 `pcrf_slice`, one physical slice of four macros each.
 
-<img src="runs/pcrf_top_outline_final.png" width="180" alt="Routed pcrf_top at 146.07 x 292.14 um: west band, eight slices with the mid-height channel, east band">
+<img src="runs/pcrf_top_release_final.png" width="180" alt="Routed pcrf_top at 146.07 x 292.14 um: west band, eight slices with the mid-height channel, east band">
 
-The routed top at the specification's outline (run record
-`runs/signoff-outline.rst`): the west band with the collector control at mid
-height, the column of eight abutting slices with the channel between slices
-3 and 4, and the east band with the rotation and bundle registers.
+The routed top of release 1.0 (run record `runs/release-1.0.rst`): the west
+band with the collector control at mid height, the column of eight abutting
+slices with the channel between slices 3 and 4, and the east band with the
+rotation and bundle registers.
 
 ## Targets and results
 
-The design is not signed off as this repository builds it. At the
-specification's outline (die 146.07 x 292.14 um, 42,673 um2, against at most
-42,750 um2) the slice and the top each gave SIGNOFF PASS in a whole run on
-the layouts of the build of commit ed11658 (`runs/signoff-outline.rst`),
-every own check passed on those layouts, and the late change's ECO on that
-database gave SIGNOFF PASS too (`runs/eco-outline.rst`). That build's top,
-however, had been synthesized against the frozen slice's timing view, a make
-fault now fixed. The top that a clean checkout builds passed every check of
-a whole run but the static drop, 2.0001% on VSS against 2%
-(`runs/make-signoff-outline.rst`), which stands in `signoff/pending`; its
-ECO and own checks were not run. Times are at the slow corner (SS, 0.63 V,
-100 C, 5% OCV) for setup and at the fast corner for hold. Figures on paths
-through the SRAM macros, power and IR drop rest on the macros' typical-only
-view and are estimates. The table gives the figures of the ed11658 build.
+Release 1.0 is signed off. At the specification's outline (die 146.07 x
+292.14 um, 42,673 um2, against at most 42,750 um2) the slice, the top and the
+late change's ECO database each gave SIGNOFF PASS in a whole run of the
+sign-off command from a clean checkout with an empty build folder (`make
+signoff` of commit 4863164), and again in a run with the release bars (`make
+release`). Every own check passed on those layouts, and no item stands on
+the pending list (`signoff/pending` is gone). Times are at the slow corner
+(SS, 0.63 V, 100 C, 5% OCV) for setup and at the fast corner for hold. Figures on paths through the SRAM macros, power
+and IR drop rest on the macros' typical-only view and are estimates. Every
+figure below comes from that run (`runs/release-1.0.rst`, `runs/eco-release.rst`,
+`runs/signoff.csv`) unless the row names another.
 
-| Target (specification) | Frozen design (commit ed11658) | After the ECO | Status |
+| Target (specification) | Frozen design | After the ECO | Status |
 |---|---|---|---|
-| Core clock 952 ps, setup uncertainty 30 ps | top +15.5 ps, slice +30.6 ps; flat +15.9 ps | top +26.6 ps; flat +27.9 ps | met |
-| Hold, fast corner, 8 ps uncertainty | top +11.5 ps, slice +9.6 ps; flat +9.6 ps | top +10.6 ps; flat +10.2 ps | met |
+| Core clock 952 ps, setup uncertainty 30 ps | top +31.6 ps, slice +30.6 ps; flat +31.0 ps | top +22.4 ps; flat +30.5 ps | met |
+| Hold, fast corner, 8 ps uncertainty | top +11.1 ps, slice +9.6 ps; flat +9.6 ps | top +11.3 ps; flat +9.6 ps | met |
 | Scan shift at 100 MHz | both corners met; every chain shifts in simulation | the same, chain 17 at 988 flops | met |
 | Port budgets (dispatch 380 ps, result bus 475 ps, bundle 335 ps, control 2 ns) | sign-off `sdc`, `slack` and `clocks` checks pass | the same | met |
 | Latency at most 7 cycles | 6 | 6 | met |
 | One bundle per cycle converged | 1000 per mille | 1000 per mille | met |
 | 0.85 bundles per cycle on the sustained workload | 998 per mille, 3.1% of grants packed | 998 per mille | met |
-| Late change: wait bounded by the threshold plus the latency | | age run: every diverged request within 6 + `AGE_LIMIT` + k cycles, least margin 0 | met |
-| Late change: outline, pins and macro placement identical | | frozen check: 0 cells moved or removed (160 resized in place), pins, order and outline equal | met |
+| Late change: wait bounded by the threshold plus the latency | frozen RTL: 8 to 18 cycles behind 1 to 6 older requests, past the bound of 13 at `AGE_LIMIT` 7 from 4 on (`make bench-age-frozen`) | every diverged request within 6 + `AGE_LIMIT` + k cycles, least margin 0; unbounded with the limit at 0 | met |
+| Late change: outline, pins and macro placement identical | | frozen check: 0 cells moved or removed (73 resized in place), pins, order and outline equal | met |
 | Outline 2:1, die area at most 42,750 um2 | die 146.07 x 292.14 um, 42,673 um2 (sign-off goal) | unchanged | met |
-| Starting utilisation 56% | 54.6% placed, 58.2% routed, by the plan's measure (target check within 3 points) | | met |
-| About 84,000 cells | 69,337 at `NUM_COLLECTORS` = 8, the end of the range | 69,459 | corrected in the plan |
+| Starting utilisation 56% | 54.6% placed, 58.0% routed, by the plan's measure (target check within 3 points) | | met |
+| About 84,000 cells | 69,356 at `NUM_COLLECTORS` = 8, the end of the range (sign-off, all levels) | 69,479 | corrected in the plan |
 | Signal routing M1 to M7, power on M8 and M9 | top signals M2 to M7, grid M7 to M9; slice M2 to M6 | unchanged | met |
-| SLVT at most 25% of cells | top 6.6%, slice 8.3% (target check, placed) | 16.6% (ECO log) | met |
-| Static IR drop within 3% per rail (2% top, 1% slice) | slice 0.59%, top 1.69% | top 1.69% | met |
+| SLVT at most 25% of cells | top 4.8% placed, 16.5% routed; slice 8.3% placed (target check) | 17.2% (ECO log) | met |
+| Static IR drop within 3% per rail (2% top, 1% slice) | slice 0.59%, top 1.24% | top 1.28% | met |
 | DRC and LVS | 0 router violations, the kit's deck clean at both levels | the same | met |
 
 The outline was reached in three recorded attempts (`runs/outline-attempts.rst`):
 a 128-row slice of 90.72 um at 76% placed, abutting slices on a shifted M6
 grid, and band power straps that leave the bands' vertical tracks to their
-wires. The frozen layouts of commit c1d42ee, at 61,033 um2, had signed off
-before the outline goal was locked (`runs/signoff-both-levels.rst`).
+wires. A narrow strap pair beside the slices feeds the east band's rail ends
+(`runs/top-rail-feed.rst`). The frozen layouts of commit c1d42ee, at
+61,033 um2, had signed off before the outline goal was locked
+(`runs/signoff-both-levels.rst`).
 
 ## Status
+
+Release 1.0 (`doc/release-1.0.rst`) is cut at the commit that records its
+run. Its layouts and sign-off come from `make signoff` of commit 4863164;
+the commits since then add the recorded figures, one own check
+(`make equiv-eco-frozen`, run on the same layouts) and documents, and leave
+the design, the flow and the constraints as they were.
 
 Closed: the specification, reference model and testbench; the RTL at full
 size, frozen (`doc/plan.rst`, section RTL freeze); both levels synthesized,
 placed, routed and taken to GDS at the specification's outline; the whole
-sign-off at each level; flat timing in both modes at both corners, the scan
-shift simulation through every chain, the four-state check of the control
-outputs, equivalence of each level's routed netlist, the write-pin hold of
-the slice, and the floorplan and scan target check, all on the signed-off
-layouts; proofs that the slice's surviving mutants are equal to the slice at
-its ports (`make prove-slice`, `runs/slice-mutant-proofs.rst`).
+sign-off at each level and on the ECO database, also with the release bars;
+flat timing in both modes at both corners, the scan shift simulation through
+every chain, the four-state check of the control outputs, equivalence of
+each level's routed netlist, and the floorplan and scan target check, all on
+the release layouts; the write-pin hold of the slice (`runs/signoff-outline.rst`,
+on the same slice layout); proofs that the slice's surviving mutants are equal
+to the slice at its ports (`make prove-slice`, `runs/slice-mutant-proofs.rst`).
 
 The late change (age count per collector and `AGE_LIMIT` at 0x02) is an ECO
-on the signed-off top at this outline, with its own whole sign-off (SIGNOFF
-PASS, 30 checks), flat timing, scan shift, four-state check, equivalence to
-the patched RTL (and not to the frozen one) and the directed starvation run
-(`runs/eco-outline.rst`). `make handoff` writes the GDS, LEF, Liberty at the
-slow, fast and typical corners, netlists, SPEF, a self-contained SDC for each
-mode, the ECO database, the pin order and the figures to `build/handoff`
-(`doc/integration.rst`, section Hand-off views). Release 1.0 is not cut: the
-clean `make signoff` run stopped at the top's drop, and the release runs of
-the sign-off command have not been made.
+on the release top, with its own whole sign-off (SIGNOFF PASS, 30 checks),
+flat timing, scan shift, four-state check, equivalence to the patched RTL
+(and not to the frozen one) and the directed starvation run on the patched
+and the frozen RTL (`runs/eco-release.rst`). `make handoff` writes the GDS,
+LEF, Liberty at the slow, fast and typical corners, netlists, SPEF per corner,
+a self-contained SDC for each mode, the ECO database, the pin order and the
+figures to `build/handoff` from a clean checkout (`doc/integration.rst`,
+section Hand-off views).
 
 Open and listed:
 
-- The top built from a clean checkout drops 2.0001% on VSS against the 2%
-  budget, in the east band beside the slices, where the band's rails end and
-  are fed from one side (`signoff/pending`); a strap pair moved nearer the
-  slices cost 20 to 26 ps of setup and was taken back. Its other checks
-  pass (+28.0 ps setup, +5.7 ps hold). The ECO and the own checks have not
-  been repeated on that build, so the figures in the table above come from
-  the ed11658 build.
 - A mutant that survives in the top's and the ECO's runs: one bit of the
   choice of the lowest free collector stuck at 0. It changes which collector
   takes a request, and with it only operand lanes whose `bnd_mask` bit is 0,
@@ -98,11 +96,9 @@ Open and listed:
   every output from a start of zeros. The sign-off command's own proof cuts
   the macros out and cannot show it, so they stay listed in its runs, where
   the mutant check passes its bars.
-- The starvation run shows the wait unbounded with the age priority off (limit
-  0), but was not run on the frozen RTL, which lacks `AGE_LIMIT`; the model's
-  plain age order stands in for it (`runs/eco-outline.rst`).
-- `make handoff` was run on the build of the signed-off layouts, not yet from
-  a clean checkout.
+- The west band's cell rails are fed from one side over 11 um. Their worst
+  point reads 1.24% here and read up to 1.93% in other layouts of the same
+  grid (`runs/top-rail-feed.rst`), against the top's 2%.
 - An urgent request can pass an older request of its own warp and make both
   leave a cycle later (design review, row R14), which the specification
   states.
@@ -119,6 +115,7 @@ one runs are listed in `tools/README.rst`.
 | `doc/plan.rst` | Units, pipeline, floorplan, clocking, power and the derived budgets |
 | `doc/design_review.rst` | Faults found in the plan, their fixes and covering tests |
 | `doc/integration.rst` | Notes for chip integration |
+| `doc/release-1.0.rst` | Release 1.0: contents, known limitations and listed misses |
 | `runs/` | The table of runs and a record of each run that decided something |
 | `tools/README.rst` | The tools behind each step, with versions |
 
@@ -134,7 +131,8 @@ and equivalence tools that `tools/README.rst` lists.
 | `make bench`, `make bench-eco` | Every testbench run, on the frozen RTL and on the patched copy |
 | `make place-slice`, `make place-top` | Synthesis and placement of each level |
 | `make eco-top` | The late change's ECO on the signed-off top (`eco/` holds its patches) |
-| `make signoff` | Every level from a clean checkout to GDS and the ECO, then the sign-off command at each and the project's own checks |
+| `make signoff` | Every level from a clean checkout to GDS and the ECO, then the sign-off command at each and the project's own checks (`SIGNOFF_ARGS=--record` records the figures) |
+| `make release` | The sign-off command with the release bars on each configuration, after `make signoff` |
 | `make prove-slice` | The proofs that the slice's surviving mutants are equal to the slice at its ports |
 | `make handoff` | The hand-off views and databases in `build/handoff` |
 
