@@ -104,10 +104,9 @@ Known limitations
 Listed misses
 -------------
 
-No item stands on the pending list: no check of the sign-off command is
-open. The
-project lists these items, none of which a check of the sign-off command
-fails:
+No item stands on the pending list, and no check of the sign-off command
+is open. The project lists these items, none of which a check of the
+sign-off command fails:
 
 * One mutant of the top survives the bench: a bit of the lowest free
   collector's choice stuck at 0. It changes only operand lanes whose

@@ -55,8 +55,8 @@ The own checks, in the same make::
 The target check passed all 32 items on the placed DEFs. On the routed DEFs
 the same check gives 58.0% utilisation and a routed SLVT share of 16.5% at
 the top. ``make equiv-eco-frozen``, which joined the own checks after this
-run (commit 48bd329), ran on the same layouts and gave NOT-EQUIVALENT, as it
-must.
+run (commit 48bd329), ran afterwards in the same clone on the same layouts
+and gave NOT-EQUIVALENT, as it must.
 
 The top that a clean checkout builds here is the one of the run record
 top-rail-feed, DEF for DEF. The slice is the one of the run record
@@ -102,12 +102,20 @@ The SDC check times the top on the slice's slow Liberty view, with the
 slow SPEF alone, so its slack checks the file and is not the sign-off
 figure.
 
+Continuous integration
+----------------------
+
+``.ci/run``, which calls ``make ci``, passed in a fresh clone of commit
+8d763ee, the first that holds this record, in 18.7 minutes::
+
+   ci: every stage passed
+
 Not run
 -------
 
-The continuous-integration target ``make ci`` was not part of this run.
-The mutant run of the sign-off command draws its own sample, and the
-lowest-free-collector survivor is listed in the README.
+The write-pin hold check of the slice was not repeated, as above. The
+mutant runs of the sign-off command draw their own samples, and their
+survivors are the ones that the README lists.
 
 .. image:: pcrf_top_release_final.png
    :width: 300

@@ -57,8 +57,8 @@ wires. A narrow strap pair beside the slices feeds the east band's rail ends
 
 ## Status
 
-Release 1.0 (`doc/release-1.0.rst`) is cut at the commit that records its
-run. Its layouts and sign-off come from `make signoff` of commit 4863164;
+Release 1.0 (`doc/release-1.0.rst`) is the repository at tag `v1.0`. Its
+layouts and sign-off come from `make signoff` of commit 4863164;
 the commits since then add the recorded figures, one own check
 (`make equiv-eco-frozen`, run on the same layouts) and documents, and leave
 the design, the flow and the constraints as they were.
