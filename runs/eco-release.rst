@@ -93,8 +93,8 @@ Own checks
    * - Four-state check on the patched RTL
      - XCHECK PASS
    * - Equivalence of the ECO netlist
-     - EQUIVALENT to the patched RTL (``make equiv-eco``); NOT-EQUIVALENT to
-       the frozen RTL (``make equiv-eco-frozen``), as it must be
+     - equal to the patched RTL (``make equiv-eco``); not equal to the
+       frozen RTL (``make equiv-eco-frozen``), as it must be
 
 Directed starvation test
 ------------------------

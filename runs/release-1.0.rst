@@ -48,15 +48,15 @@ The own checks, in the same make::
    flat shift SS hold 39.0 ps                  flat shift FF hold 16.4 ps
    SCAN PASS: 2 chains (slice), 21 chains (top), 21 chains (ECO, chain 17 at 988 flops)
    XCHECK PASS (frozen RTL), XCHECK PASS (patched RTL)
-   Verdict: EQUIVALENT (slice, top, ECO against the patched RTL)
+   equivalence: slice, top, and ECO against the patched RTL proved equal
    PROVED read_en_q_bank0 to read_en_q_bank3, test_enable_bank2; DIFFERS read_en_q_low_bank0, as it must
    frozen age_frozen: BENCH PASS
 
-The target check passed all 32 items on the placed DEFs. On the routed DEFs
-the same check gives 58.0% utilisation and a routed SLVT share of 16.5% at
-the top. ``make equiv-eco-frozen``, which joined the own checks after this
+The target check passed all 32 items on the placed DEFs. Run on the routed
+DEFs of a build whose DEFs compare equal to these, it gives 58.0% utilisation
+and a routed SLVT share of 16.5% at the top. ``make equiv-eco-frozen``, which joined the own checks after this
 run (commit 48bd329), ran afterwards in the same clone on the same layouts
-and gave NOT-EQUIVALENT, as it must.
+and found them not equal, as it must.
 
 The top that a clean checkout builds here is the one of the run record
 top-rail-feed, DEF for DEF. The slice is the one of the run record
