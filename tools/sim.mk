@@ -35,15 +35,20 @@ endef
 .PHONY: bench bench-verilator $(BENCH_RUNS:%=bench-poppy-%) $(BENCH_RUNS:%=bench-verilator-%)
 
 # poppy compiles and runs in one step
+# arguments: folder to run in, file list there, log folder, run name
+define poppy_run
+	@mkdir -p $(3)
+	@cd $(1) && poppy sim -f $(2) --threads $(BENCH_THREADS) \
+	  --top $(BENCH_TOP) --seed $(BENCH_SEED) $(call bench_plusargs,$(4)) \
+	  > $(abspath $(3))/$(4).log 2>&1; echo $$? > $(abspath $(3))/$(4).log.rc
+	@echo "$(notdir $(3)) $(4): $$(grep -m1 -h 'BENCH' $(3)/$(4).log || echo no verdict)"
+endef
+
 bench: $(BENCH_RUNS:%=bench-poppy-%)
 	$(call bench_verdict,poppy)
 
 $(BENCH_RUNS:%=bench-poppy-%): bench-poppy-%:
-	@mkdir -p $(BENCH_DIR)/poppy
-	@poppy sim -f $(BENCH_LIST) --threads $(BENCH_THREADS) \
-	  --top $(BENCH_TOP) --seed $(BENCH_SEED) $(call bench_plusargs,$*) \
-	  > $(BENCH_DIR)/poppy/$*.log 2>&1; echo $$? > $(BENCH_DIR)/poppy/$*.log.rc
-	@echo "poppy $*: $$(grep -m1 -h 'BENCH' $(BENCH_DIR)/poppy/$*.log || echo no verdict)"
+	$(call poppy_run,.,$(BENCH_LIST),$(BENCH_DIR)/poppy,$*)
 
 # the bench of the late change, from the patched copy
 ECO_BENCH_RUNS := $(BENCH_RUNS) age
@@ -56,11 +61,7 @@ bench-eco: $(ECO_BENCH_RUNS:%=bench-eco-%)
 # The starvation run of the frozen RTL is made here too, on the patched copy, where it must fail because the
 # age priority bounds the wait.
 $(ECO_BENCH_RUNS:%=bench-eco-%) bench-eco-age_frozen: bench-eco-%: $(ECO_SRC)/applied
-	@mkdir -p $(BENCH_DIR)/eco
-	@cd $(ECO_SRC) && poppy sim -f tb/files.f --threads $(BENCH_THREADS) \
-	  --top $(BENCH_TOP) --seed $(BENCH_SEED) $(call bench_plusargs,$*) \
-	  > $(abspath $(BENCH_DIR))/eco/$*.log 2>&1; echo $$? > $(abspath $(BENCH_DIR))/eco/$*.log.rc
-	@echo "eco $*: $$(grep -m1 -h 'BENCH' $(BENCH_DIR)/eco/$*.log || echo no verdict)"
+	$(call poppy_run,$(ECO_SRC),tb/files.f,$(BENCH_DIR)/eco,$*)
 
 # the age run's starvation case on the frozen RTL, with the patched bench and model
 FROZEN_LIST := $(BENCH_DIR)/frozen/files.f
@@ -70,10 +71,7 @@ FROZEN_LIST := $(BENCH_DIR)/frozen/files.f
 bench-age-frozen: $(ECO_SRC)/applied
 	@mkdir -p $(BENCH_DIR)/frozen
 	@sed -e 's#^\(model\|tb\)/#$(abspath $(ECO_SRC))/\1/#' $(BENCH_LIST) > $(FROZEN_LIST)
-	@poppy sim -f $(FROZEN_LIST) --threads $(BENCH_THREADS) \
-	  --top $(BENCH_TOP) --seed $(BENCH_SEED) $(call bench_plusargs,age_frozen) \
-	  > $(BENCH_DIR)/frozen/age_frozen.log 2>&1; echo $$? > $(BENCH_DIR)/frozen/age_frozen.log.rc
-	@echo "frozen age_frozen: $$(grep -m1 -h 'BENCH' $(BENCH_DIR)/frozen/age_frozen.log || echo no verdict)"
+	$(call poppy_run,.,$(FROZEN_LIST),$(BENCH_DIR)/frozen,age_frozen)
 	$(call bench_verdict,frozen,age_frozen)
 
 # Verilator as the sign-off bench check builds it, from a random start
