@@ -6,7 +6,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 BENCH_DIR := build/bench
 BENCH_TOP := pcrf_tb
 BENCH_LIST := tb/files.f
-BENCH_SOURCES := $(shell grep -v '^[$$]' $(BENCH_LIST))
+BENCH_SOURCES := $(shell grep -v '^[$$+]' $(BENCH_LIST)) $(wildcard tb/*.svh)
 BENCH_PERIOD := 0.952
 BENCH_SEED ?= 1
 BENCH_THREADS ?= 4
@@ -70,7 +70,8 @@ FROZEN_LIST := $(BENCH_DIR)/frozen/files.f
 
 bench-age-frozen: $(ECO_SRC)/applied
 	@mkdir -p $(BENCH_DIR)/frozen
-	@sed -e 's#^\(model\|tb\)/#$(abspath $(ECO_SRC))/\1/#' $(BENCH_LIST) > $(FROZEN_LIST)
+	@sed -e 's#^\(model\|tb\)/#$(abspath $(ECO_SRC))/\1/#' \
+	  -e 's#^+incdir+tb$$#+incdir+$(abspath $(ECO_SRC))/tb#' $(BENCH_LIST) > $(FROZEN_LIST)
 	$(call poppy_run,.,$(FROZEN_LIST),$(BENCH_DIR)/frozen,age_frozen)
 	$(call bench_verdict,frozen,age_frozen)
 
