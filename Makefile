@@ -36,7 +36,7 @@ FORCE:
 # read.
 ECO_SRC := build/eco/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_COPIED := $(sort $(wildcard rtl/*.sv macros/*.sv model/*.sv tb/*.sv tb/*.f))
+ECO_COPIED := $(sort $(wildcard rtl/*.sv macros/*.sv model/*.sv tb/*.sv tb/*.svh tb/*.f))
 
 $(ECO_SRC)/applied: $(call stamp,$(ECO_PATCHES) $(ECO_COPIED))
 	rm -rf $(ECO_SRC)

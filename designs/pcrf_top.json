@@ -48,7 +48,7 @@
       "tb/pcrf_tb_pkg.sv",
       "tb/pcrf_tb.sv"
     ],
-    "inc": [],
+    "inc": ["tb"],
     "data": [],
     "seconds": 40,
     "plusargs": [

@@ -48,7 +48,7 @@
       "build/eco/src/tb/pcrf_tb_pkg.sv",
       "build/eco/src/tb/pcrf_tb.sv"
     ],
-    "inc": [],
+    "inc": ["build/eco/src/tb"],
     "data": [],
     "seconds": 40,
     "plusargs": [

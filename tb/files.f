@@ -1,3 +1,4 @@
++incdir+tb
 rtl/pcrf_pkg.sv
 rtl/pcrf_sync.sv
 rtl/pcrf_reset_sync.sv

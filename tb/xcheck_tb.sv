@@ -6,39 +6,14 @@ module xcheck_tb;
   localparam real CFG_HALF_NS = 2.0;
   localparam real STROBE_NS = 0.010;
 
-  logic clk = 0;
-  logic cfg_clk = 0;
-  logic rst_n;
-  logic cfg_rst_n;
-  logic req_valid;
-  wire req_ready;
-  logic [3:0] req_warp;
-  logic [4:0] req_src0;
-  logic [4:0] req_src1;
-  logic [4:0] req_src2;
-  logic [15:0] req_mask;
-  logic [12:0] req_tag;
-  logic res_valid;
-  logic [511:0] res_data;
-  logic [15:0] res_mask;
-  logic [3:0] res_warp;
-  logic [4:0] res_reg;
-  wire bnd_valid;
-  logic bnd_ready;
-  wire [511:0] bnd_src0;
-  wire [511:0] bnd_src1;
-  wire [511:0] bnd_src2;
-  wire [12:0] bnd_tag;
-  wire [15:0] bnd_mask;
-  logic cfg_req;
-  wire cfg_ack;
-  logic cfg_write;
-  logic [7:0] cfg_addr;
-  logic [31:0] cfg_wdata;
-  wire [31:0] cfg_rdata;
-  logic scan_en = 1'b0;
-  logic [20:0] scan_in = '0;
-  wire [20:0] scan_out;
+  // design ports, with the clocks low and scan idle from the start
+  `include "pcrf_top_ports.svh"
+  initial begin
+    clk = 1'b0;
+    cfg_clk = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+  end
 
   pcrf_top dut (.*);
 
