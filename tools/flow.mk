@@ -100,15 +100,21 @@ build/pcrf_slice/%.def: $(SLICE_RESULTS)/$$*.odb
 .PHONY: synth-eco synth-slice synth-top floorplan-slice place-slice cts-slice grt-slice route-slice final-slice
 
 # hold at the macros' write pins after the tree and routed, fast corner
+# A stage passes when every write pin is timed and none misses.
+WRITE_HOLD_SDC ?= $(pcrf_slice_SDC)
+# arguments: stage, its parasitics (none: estimated from placement)
+define write_hold
+	FLOW_HOME=$(FLOW_HOME) SLOW_LIBRARIES="$(SLICE_VIEW_LIBS_slow)" FAST_LIBRARIES="$(SLICE_VIEW_LIBS_fast)" \
+	  STAGE_DB=$(SLICE_RESULTS)/$(1).odb STAGE_SDC=$(WRITE_HOLD_SDC) STAGE_SPEF=$(2) \
+	  $(PNR_TOOL) -exit -no_init -threads $(THREADS) scripts/write_pin_hold.tcl > build/write_hold/$(1).log 2>&1
+	grep -h "^write pins" build/write_hold/$(1).log
+	grep -q -E "^write pins ([0-9]+), \1 timed, .*, 0 failing," build/write_hold/$(1).log
+endef
+
 write-hold-slice: $(SLICE_RESULTS)/4_cts.odb $(SLICE_RESULTS)/6_final.odb scripts/write_pin_hold.tcl
 	mkdir -p build/write_hold
-	FLOW_HOME=$(FLOW_HOME) SLOW_LIBRARIES="$(SLICE_VIEW_LIBS_slow)" FAST_LIBRARIES="$(SLICE_VIEW_LIBS_fast)" \
-	  STAGE_DB=$(SLICE_RESULTS)/4_cts.odb STAGE_SDC=$(pcrf_slice_SDC) \
-	  $(PNR_TOOL) -exit -no_init -threads $(THREADS) scripts/write_pin_hold.tcl > build/write_hold/4_cts.log 2>&1
-	FLOW_HOME=$(FLOW_HOME) SLOW_LIBRARIES="$(SLICE_VIEW_LIBS_slow)" FAST_LIBRARIES="$(SLICE_VIEW_LIBS_fast)" \
-	  STAGE_DB=$(SLICE_RESULTS)/6_final.odb STAGE_SDC=$(pcrf_slice_SDC) STAGE_SPEF=$(SLICE_RESULTS)/6_final.spef \
-	  $(PNR_TOOL) -exit -no_init -threads $(THREADS) scripts/write_pin_hold.tcl > build/write_hold/6_final.log 2>&1
-	grep -h "^write pins" build/write_hold/4_cts.log build/write_hold/6_final.log
+	$(call write_hold,4_cts,)
+	$(call write_hold,6_final,$(SLICE_RESULTS)/6_final.spef)
 
 .PHONY: write-hold-slice
 
