@@ -225,7 +225,8 @@ signoff:
 	signoff run -j $(THREADS) $(SIGNOFF_ARGS) signoff/pcrf_top_eco.toml
 	$(MAKE) --no-print-directory build/pcrf_slice/3_place.def build/pcrf_top/3_place.def
 	$(MAKE) --no-print-directory check-targets flat-timing flat-timing-eco scan-sim-slice scan-sim-top \
-	  scan-sim-eco xcheck xcheck-eco equiv-slice equiv-top equiv-eco equiv-eco-frozen prove-slice bench-age-frozen
+	  scan-sim-eco xcheck xcheck-eco equiv-slice equiv-top equiv-eco equiv-eco-frozen prove-slice bench-age-frozen \
+	  write-hold-slice
 
 # release
 # The sign-off command with the release bars on each configuration, after
