@@ -2,6 +2,7 @@
 # Every pin is on M6, between the supply straps. The west edge faces the
 # top's control band and takes every input; the east edge faces the bundle
 # stage and takes out_data in bit order.
+source [file join [file dirname [info script]] .. common db_helpers.tcl]
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
@@ -40,19 +41,6 @@ foreach track [[$block findTrackGrid $layer] getGridY] {
   if {$clear && $y - $pin_width > 0 && $y + $pin_width < [$die yMax] / $dbu} {
     lappend free_tracks $y
   }
-}
-
-# bits of a bus, lowest first
-proc bus_bits {block name} {
-  set bits {}
-  foreach bterm [$block getBTerms] {
-    if {[regexp "^${name}\\\[(\\d+)\\\]$" [$bterm getName] -> index]} {
-      lappend bits [list $index [$bterm getName]]
-    } elseif {[$bterm getName] eq $name} {
-      lappend bits [list 0 $name]
-    }
-  }
-  return [lmap bit [lsort -integer -index 0 $bits] {lindex $bit 1}]
 }
 
 # spreads pins evenly over the free tracks in a window of the edge

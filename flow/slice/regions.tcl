@@ -7,70 +7,13 @@
 # region, and the read registers then stay in the channels beside their
 # macros. The region is given up after global placement, so that repair
 # and clock buffers go where they are needed.
+source [file join [file dirname [info script]] .. common db_helpers.tcl]
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set halo [expr {20 * $site_width}]
 foreach bank {0 1 3} {
   set bank$bank [[$block findInst u_bank$bank.u_macro] getBBox]
-}
-
-proc region {name box members} {
-  upvar block block
-  set region [odb::dbRegion_create $block $name]
-  $region setRegionType EXCLUSIVE
-  odb::dbBox_create $region {*}$box
-  set group [odb::dbGroup_create $region $name]
-  foreach inst $members {
-    $group addInst $inst
-  }
-  puts "region $name: [llength $members] cells"
-}
-
-# instances by name, without the escapes of the netlist
-proc matching {patterns} {
-  upvar block block
-  set found {}
-  foreach inst [$block getInsts] {
-    set name [string map {\\ ""} [$inst getName]]
-    foreach pattern $patterns {
-      if {[string match $pattern $name]} {
-        lappend found $inst
-        break
-      }
-    }
-  }
-  return $found
-}
-
-# logic between the registers and their data inputs
-proc data_inputs {inst} {
-  set pins {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ni {CLK SE SI}} {
-      lappend pins $iterm
-    }
-  }
-  return $pins
-}
-
-proc fan_in {sinks} {
-  set cone [dict create]
-  while {[llength $sinks]} {
-    set sinks [lassign $sinks iterm]
-    set net [$iterm getNet]
-    if {$net eq "NULL"} continue
-    foreach driver [$net getITerms] {
-      if {![$driver isOutputSignal]} continue
-      set inst [$driver getInst]
-      set master [$inst getMaster]
-      if {[dict exists $cone $inst] || [$master isBlock]} continue
-      if {[regexp {^(SDF|DFF|ICG)} [$master getName]]} continue
-      dict set cone $inst 1
-      lappend sinks {*}[data_inputs $inst]
-    }
-  }
-  return [dict keys $cone]
 }
 
 # port buffers

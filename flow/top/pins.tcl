@@ -1,6 +1,7 @@
 # pins
 # West and east edges on M4, north and south edges on M5. Lane l of an edge
 # is its l-th sixteenth counted from the north.
+source [file join [file dirname [info script]] .. common db_helpers.tcl]
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
@@ -11,22 +12,7 @@ set lane_height [expr {$die_height / 16}]
 set middle [expr {$die_height / 2}]
 set west_band [expr {[[[$block findInst u_slice0] getBBox] xMin] / $dbu}]
 
-# bits of a bus, lowest first
-proc bus_bits {block name} {
-  set bits {}
-  foreach bterm [$block getBTerms] {
-    if {[regexp "^${name}\\\[(\\d+)\\\]$" [$bterm getName] -> index]} {
-      lappend bits [list $index [$bterm getName]]
-    } elseif {[$bterm getName] eq $name} {
-      lappend bits [list 0 $name]
-    }
-  }
-  if {![llength $bits]} {
-    error "no port $name"
-  }
-  return [lmap bit [lsort -integer -index 0 $bits] {lindex $bit 1}]
-}
-
+# the bits of several buses
 proc ports {block names} {
   set pins {}
   foreach name $names {

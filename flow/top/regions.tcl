@@ -6,6 +6,7 @@
 # crossing ends and the offset fans out along the east band in cycle 6.
 # The placer keeps all other cells out of a region, so each region holds
 # the logic of its registers too.
+source [file join [file dirname [info script]] .. common db_helpers.tcl]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -19,32 +20,6 @@ proc micron {value} {
   return [expr {round($value * $dbu)}]
 }
 
-proc region {name box members} {
-  upvar block block
-  set region [odb::dbRegion_create $block $name]
-  $region setRegionType EXCLUSIVE
-  odb::dbBox_create $region {*}$box
-  set group [odb::dbGroup_create $region $name]
-  foreach inst $members {
-    $group addInst $inst
-  }
-  return [llength $members]
-}
-
-proc matching {patterns} {
-  upvar block block
-  set found {}
-  foreach inst [$block getInsts] {
-    foreach pattern $patterns {
-      if {[string match $pattern [$inst getName]]} {
-        lappend found $inst
-        break
-      }
-    }
-  }
-  return $found
-}
-
 # collector control and arbiter
 # The registers of the collector control and the request queue, with the
 # logic that feeds them, the slices' read, operand and dispatch pins and
@@ -52,35 +27,6 @@ proc matching {patterns} {
 # to the result registers and pin buffers of the middle lanes, and 3 um
 # before the slices to the buffers of the slice pins. It is 140 um tall, so
 # that its pins spread over enough of the band's vertical tracks.
-proc data_inputs {inst} {
-  set pins {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ni {CLK SE SI}} {
-      lappend pins $iterm
-    }
-  }
-  return $pins
-}
-
-proc fan_in {sinks} {
-  set cone [dict create]
-  while {[llength $sinks]} {
-    set sinks [lassign $sinks iterm]
-    set net [$iterm getNet]
-    if {$net eq "NULL"} continue
-    foreach driver [$net getITerms] {
-      if {![$driver isOutputSignal]} continue
-      set inst [$driver getInst]
-      set master [$inst getMaster]
-      if {[dict exists $cone $inst] || [$master isBlock]} continue
-      if {[regexp {^(SDF|DFF|ICG)} [$master getName]]} continue
-      dict set cone $inst 1
-      lappend sinks {*}[data_inputs $inst]
-    }
-  }
-  return [dict keys $cone]
-}
-
 set registers [matching {u_collectors.* u_queue.*}]
 set sinks {}
 foreach inst [concat $registers [matching {u_bundle_out.dispatch_*}]] {
@@ -93,24 +39,21 @@ foreach inst [matching {u_slice*}] {
     }
   }
 }
-set count [region collectors \
+region collectors \
   [list [micron 4.0] [expr {$middle - [micron 70]}] [expr {$west_edge - [micron 3]}] \
     [expr {$middle + [micron 70]}]] \
-  [concat $registers [fan_in $sinks]]]
-puts "region collectors: $count cells"
+  [concat $registers [fan_in $sinks]]
 
-set count [region bundle_metadata \
+region bundle_metadata \
   [list $east_edge [expr {$middle - [micron 10]}] [expr {$east_edge + [micron 12]}] \
     [expr {$middle + [micron 10]}]] \
-  [matching {u_bundle_out.dispatch_* u_bundle_out.bundle_valid_q* u_bundle_out.bundle_tag_q*}]]
-puts "region bundle_metadata: $count cells"
+  [matching {u_bundle_out.dispatch_* u_bundle_out.bundle_valid_q* u_bundle_out.bundle_tag_q*}]
 
 # the core reset synchroniser beside rst_n, in the middle of the west edge
-set count [region reset_sync \
+region reset_sync \
   [list [$core xMin] [expr {$middle - [micron 4]}] [expr {[$core xMin] + [micron 3]}] \
     [expr {$middle + [micron 4]}]] \
-  [matching {u_rst_sync.*}]]
-puts "region reset_sync: $count cells"
+  [matching {u_rst_sync.*}]
 
 # channel
 # Only the buffers of the signals that cross in the channel may stand in
