@@ -49,7 +49,8 @@ SLICE_FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=$(SLICE_CONFIG) WORK_HOME=$(SLICE_WORK) \
   OPENROAD_EXE=$(PNR_TOOL) NUM_CORES=$(THREADS) \
   SYNTH_NETLIST_FILES=$(abspath build/pcrf_slice/synth/synth.v)
-SLICE_FLOORPLAN_SCRIPTS := $(addprefix flow/slice/,macros.tcl tapcell.tcl pdn.tcl pins.tcl scan_swap.tcl)
+SLICE_FLOORPLAN_SCRIPTS := $(addprefix flow/slice/,macros.tcl tapcell.tcl pdn.tcl pins.tcl scan_swap.tcl) \
+  flow/common/db_helpers.tcl
 
 $(SLICE_RESULTS)/1_synth.odb: build/pcrf_slice/synth/synth.v $(call stamp,$(pcrf_slice_SDC))
 	mkdir -p $(@D)
@@ -63,7 +64,8 @@ $(SLICE_RESULTS)/2_floorplan.odb: $(SLICE_RESULTS)/1_synth.odb $(call stamp,$(SL
 	$(SLICE_FLOW) do-floorplan
 
 $(SLICE_RESULTS)/3_place.odb: $(SLICE_RESULTS)/2_floorplan.odb \
-  $(call stamp,$(addprefix flow/slice/,regions.tcl scan_stitch.tcl release_regions.tcl))
+  $(call stamp,$(addprefix flow/slice/,regions.tcl scan_stitch.tcl release_regions.tcl) \
+    flow/common/db_helpers.tcl)
 	$(SLICE_FLOW) do-place
 
 $(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_place.odb $(call stamp,flow/slice/cts_setup.tcl flow/slice/cts_repair.tcl)

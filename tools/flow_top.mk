@@ -11,7 +11,7 @@ TOP_FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   SYNTH_NETLIST_FILES=$(abspath build/pcrf_top/synth/synth.v)
 TOP_SCRIPTS := flow/top/config.mk $(pcrf_top_SDC) flow/slice/scan_swap.tcl flow/slice/scan_stitch.tcl \
   $(addprefix flow/top/,scan_swap.tcl tracks.tcl fastroute.tcl macros.tcl regions.tcl tapcell.tcl pdn.tcl pins.tcl \
-  scan_stitch.tcl layer_rc.tcl)
+  scan_stitch.tcl layer_rc.tcl) flow/common/db_helpers.tcl
 TOP_RUN := $(PNR_TOOL) -exit -no_init -threads $(TOP_THREADS)
 ASAP7_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
