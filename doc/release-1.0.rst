@@ -4,9 +4,8 @@ Polar-Cascade-RF release 1.0
 Release 1.0 is the register file and operand collector block at the
 specification's outline, with the late change applied by ECO. It is the
 repository at tag ``v1.0``. Its layouts and sign-off come from ``make
-signoff`` of commit 4863164 in a clean checkout, and the commits from there to
-the tag add the recorded figures, one own check and documents, with the
-design, flow and constraints unchanged. Every level and the ECO database
+signoff`` of commit f3a4b36 in a clean checkout, and the commits from there to
+the tag add only the run record and documents. Every level and the ECO database
 gave SIGNOFF PASS, also under the sign-off command's release bars (run record
 release-1.0).
 
@@ -68,7 +67,8 @@ corners (functional +31.0 ps setup and +9.6 ps hold at the top, +30.5 ps and
 +9.6 ps after the ECO), the scan shift through all 21 chains, the four-state
 check, equivalence of every routed netlist, the ECO netlist not equivalent
 to the frozen RTL, the floorplan and scan target check (utilisation 54.6%
-placed, 58.0% routed), the proofs of the slice's surviving mutants and the
+placed, 58.0% routed), the write-pin hold of the slice (+38.3 ps routed at
+the fast corner), the proofs of the slice's surviving mutants and the
 starvation run on the frozen RTL. The late change keeps the outline, pins,
 pin order and every placed cell and macro of the frozen top (0 moved or
 removed, 73 resized in place), and bounds a diverged request's wait by

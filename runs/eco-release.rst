@@ -7,7 +7,9 @@ record release-1.0), whose layout differs from the one in the run record
 eco-outline by the east band's rail feed (run record top-rail-feed). The
 delta is the same 235 cells and 27 flops, and its cells go to the room kept
 beside the arbiter. The script is unchanged since the run record
-eco-outline.
+eco-outline. The clean ``make signoff`` of commit f3a4b36 built
+the same ECO database, DEF for DEF, with the same figures (run record
+release-1.0).
 
 Run
 ---

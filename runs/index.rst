@@ -152,7 +152,7 @@ table.
      - 0
      - 42,673 (die)
    * - ``release-1.0``
-     - 4863164
+     - f3a4b36 (first 4863164)
      - slice, top and ECO, from a clean checkout
      - ``make signoff`` and ``make release``, SIGNOFF PASS at every level
      - +30.6 slice, +31.6 top, +22.4 ECO
@@ -162,7 +162,7 @@ table.
      - 0
      - 3,135 slice, 42,673 top (die)
    * - ``eco-release``
-     - 4863164
+     - 4863164, again f3a4b36
      - top, 8, ECO
      - ECO on the release top, whole sign-off, SIGNOFF PASS
      - +22.4

@@ -1,32 +1,32 @@
 Release 1.0
 ===========
 
-``make signoff`` ran in a fresh clone of commit 4863164 with an empty
+``make signoff`` ran in a fresh clone of commit f3a4b36 with an empty
 ``build/`` folder: every level to GDS, the ECO, the sign-off command at each
 level and on the ECO database, then the project's own checks. ``make
 release`` then ran the sign-off command with the release bars on each
 configuration, and ``make handoff`` wrote the hand-off views, all in the same
-clone.
+clone. Commit f3a4b36 differs from commit 4863164, where the same steps ran
+first (section Earlier run), by the recorded figures and documents, two
+more own checks (the ECO netlist against the frozen RTL, and the slice's
+write-pin hold), one recipe for the simulator runs, one declaration of the
+top's ports shared by both benches, and one copy of the placement scripts'
+database procedures. Every
+layout that it builds is the one of 4863164, DEF for DEF: the sign-off
+command's input digests of the slice's, the top's and the ECO's DEFs are
+equal in both runs, and so is every recorded figure.
 
-First attempt
--------------
-
-The first attempt, at commit 2385eb7, built the slice, the top and the ECO
-from the empty folder in 6 minutes, and then stopped at the first sign-off
-call, which asked for the release bars and a record in one run::
-
-   SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
-
-``make signoff`` now takes ``SIGNOFF_ARGS`` (``--record`` for this run) and
-``make release`` runs the release bars afterwards (commit 4863164). The
-second attempt ran in the same clone, which kept the layouts of the first,
-since no input of a stage had changed.
+A first start, in a folder where the sign-off command found no locked
+limits to compare, gave the slice's lock check as not applicable and was
+stopped after the slice's run; the run below was made from a fresh clone in
+the project's usual place.
 
 Sign-off
 --------
 
-``make signoff SIGNOFF_ARGS=--record`` ran to the end (exit 0) in 55.4
-minutes on 8 threads, and wrote the figures to ``runs/signoff.csv``::
+``make signoff SIGNOFF_ARGS=--record`` ran to the end (exit 0) in 64.8
+minutes on 8 threads. The figures that it wrote to ``runs/signoff.csv``
+equal those recorded from commit 4863164, so the file is unchanged::
 
    SIGNOFF PASS pcrf_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
    SIGNOFF PASS pcrf_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
@@ -49,25 +49,24 @@ The own checks, in the same make::
    SCAN PASS: 2 chains (slice), 21 chains (top), 21 chains (ECO, chain 17 at 988 flops)
    XCHECK PASS (frozen RTL), XCHECK PASS (patched RTL)
    equivalence: slice, top, and ECO against the patched RTL proved equal
+   ECO netlist against the frozen RTL: Verdict: NOT-EQUIVALENT, as it must
    PROVED read_en_q_bank0 to read_en_q_bank3, test_enable_bank2; DIFFERS read_en_q_low_bank0, as it must
    frozen age_frozen: BENCH PASS
+   write pins 544, 544 timed, worst fast-corner hold 30.4 ps at u_bank0.u_macro/wmask_in[50], 0 failing   (after the tree)
+   write pins 544, 544 timed, worst fast-corner hold 38.3 ps at u_bank3.u_macro/wdata_in[31], 0 failing   (routed)
 
 The target check passed all 32 items on the placed DEFs. Run on the routed
 DEFs of a build whose DEFs compare equal to these, it gives 58.0% utilisation
-and a routed SLVT share of 16.5% at the top. ``make equiv-eco-frozen``, which joined the own checks after this
-run (commit 48bd329), ran afterwards in the same clone on the same layouts
-and found them not equal, as it must.
-
-The top that a clean checkout builds here is the one of the run record
-top-rail-feed, DEF for DEF. The slice is the one of the run record
-signoff-outline, so its write-pin hold figure there (+30.4 ps after the
-tree, +38.3 ps routed) stands; that check was not repeated.
+and a routed SLVT share of 16.5% at the top. The write-pin hold of the slice
+is now among the own checks and fails when a write pin is untimed or misses;
+its figures equal those of the run record signoff-outline, whose slice this
+is.
 
 Release bars
 ------------
 
-``make release``, after the figures of the run above were committed (commit
-f3500a3), ran the command with ``--release`` on each configuration:
+``make release`` ran the command with ``--release`` on each configuration,
+against the figures recorded in ``runs/signoff.csv``:
 
 ::
 
@@ -80,13 +79,12 @@ f3500a3), ran the command with ``--release`` on each configuration:
 
 No item was open. The mutant check passed its bars at each level with the
 survivors that the README lists (five in the slice, one at the top and one
-on the ECO). ``make handoff`` and ``make release`` took 35.8 minutes
-together.
+on the ECO). ``make release`` took 40.3 minutes.
 
 Hand-off
 --------
 
-``make handoff`` wrote every view to ``build/handoff`` in about 5 minutes:
+``make handoff`` wrote every view to ``build/handoff`` in 4.5 minutes:
 GDS of the top before and after the ECO and of the slice, LEF, Liberty at
 the slow, fast and typical corners for the top, the ECO and the slice, the
 routed netlists, SPEF of each corner at both levels, the ECO database, the
@@ -113,9 +111,30 @@ Continuous integration
 Not run
 -------
 
-The write-pin hold check of the slice was not repeated, as above. The
-mutant runs of the sign-off command draw their own samples, and their
-survivors are the ones that the README lists.
+Everything that ``make signoff``, ``make release`` and ``make handoff`` run
+was run. The mutant runs of the sign-off command draw their own samples,
+and their survivors are the ones that the README lists. The routed DEFs'
+utilisation and SLVT share come from a build whose DEFs compare equal, not
+from this clone.
+
+Earlier run
+-----------
+
+The same steps ran first in a fresh clone of commit 4863164. A first
+attempt there, at commit 2385eb7, built every level from the empty folder
+and stopped at the first sign-off call, which asked for the release bars
+and a record in one run::
+
+   SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+``make signoff`` then took ``SIGNOFF_ARGS`` and ``make release`` the
+release bars. ``make signoff SIGNOFF_ARGS=--record`` took 55.4 minutes and
+gave the verdicts and figures above (slice 27, top 29 and ECO 30 checks);
+the figures were committed (commit f3500a3), and ``make release`` and
+``make handoff`` took 35.8 minutes together, with the verdicts and SDC
+checks above. ``make equiv-eco-frozen`` joined the own checks after that
+run and ran afterwards in the same clone; the write-pin hold of the slice
+was not repeated there.
 
 .. image:: pcrf_top_release_final.png
    :width: 300

@@ -20,7 +20,7 @@ Release 1.0 is signed off. At the specification's outline (die 146.07 x
 292.14 um, 42,673 um2, against at most 42,750 um2) the slice, the top and the
 late change's ECO database each gave SIGNOFF PASS in a whole run of the
 sign-off command from a clean checkout with an empty build folder (`make
-signoff` of commit 4863164), and again in a run with the release bars (`make
+signoff` of commit f3a4b36), and again in a run with the release bars (`make
 release`). Every own check passed on those layouts, and no item stands on
 the pending list (`signoff/pending` is gone). Times are at the slow corner
 (SS, 0.63 V, 100 C, 5% OCV) for setup and at the fast corner for hold. Figures on paths through the SRAM macros, power
@@ -58,10 +58,10 @@ wires. A narrow strap pair beside the slices feeds the east band's rail ends
 ## Status
 
 Release 1.0 (`doc/release-1.0.rst`) is the repository at tag `v1.0`. Its
-layouts and sign-off come from `make signoff` of commit 4863164;
-the commits since then add the recorded figures, one own check
-(`make equiv-eco-frozen`, run on the same layouts) and documents, and leave
-the design, the flow and the constraints as they were.
+layouts and sign-off come from `make signoff`, `make release` and `make
+handoff` of commit f3a4b36 in a clean checkout; the commits since then add
+only the run record and documents. That run built the same layouts, DEF for
+DEF, and gave the same figures as the first release run, of commit 4863164.
 
 Closed: the specification, reference model and testbench; the RTL at full
 size, frozen (`doc/plan.rst`, section RTL freeze); both levels synthesized,
@@ -69,9 +69,8 @@ placed, routed and taken to GDS at the specification's outline; the whole
 sign-off at each level and on the ECO database, also with the release bars;
 flat timing in both modes at both corners, the scan shift simulation through
 every chain, the four-state check of the control outputs, equivalence of
-each level's routed netlist, and the floorplan and scan target check, all on
-the release layouts; the write-pin hold of the slice (`runs/signoff-outline.rst`,
-on the same slice layout); proofs that the slice's surviving mutants are equal
+each level's routed netlist, the floorplan and scan target check and the
+write-pin hold of the slice, all on the release layouts; proofs that the slice's surviving mutants are equal
 to the slice at its ports (`make prove-slice`, `runs/slice-mutant-proofs.rst`).
 
 The late change (age count per collector and `AGE_LIMIT` at 0x02) is an ECO
