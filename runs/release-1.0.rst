@@ -104,9 +104,14 @@ Continuous integration
 ----------------------
 
 ``.ci/run``, which calls ``make ci``, passed in a fresh clone of commit
-8d763ee, the first that holds this record, in 18.7 minutes::
+fa54ebc, the first that holds this record of f3a4b36, in 34.1 minutes (the
+function checks of the top and the ECO 10.2 minutes, both levels' flow and
+the ECO about 11 minutes, the placement, layout and target checks and the
+equivalence runs the rest)::
 
    ci: every stage passed
+
+An earlier pass, of commit 8d763ee, took 18.7 minutes on the same stages.
 
 Not run
 -------
