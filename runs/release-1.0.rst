@@ -100,6 +100,33 @@ The SDC check times the top on the slice's slow Liberty view, with the
 slow SPEF alone, so its slack checks the file and is not the sign-off
 figure.
 
+Repeat run
+----------
+
+``make signoff``, without a record, ran again from an empty ``build/``
+folder in the working checkout at commit ab3cbf9, whose flow inputs are
+those of f3a4b36, in 115 minutes on 8 threads (this host also took 34.1
+minutes for CI, against 18.7 before, so the times of the two runs do not
+compare). It ended with exit 0::
+
+   SIGNOFF PASS pcrf_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS pcrf_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS pcrf_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+Each configuration passed one check more than in the recording run: the
+comparison of its figures with ``runs/signoff.csv``, which a recording run
+does not make. Setup and hold slack, outline and utilisation equal those
+above (slice +30.6 ps, top +31.6 ps, ECO +22.4 ps at the slow corner), and
+every own check passed again: flat timing in both modes at both corners on
+the frozen and the ECO top, the floorplan and scan target check (54.6%
+placed), the scan shift at the slice, the top and the ECO, the four-state
+check of the frozen and the ECO top (760 edges, 268 bundles each),
+equivalence of the three routed netlists and the ECO netlist not equivalent
+to the frozen RTL, the five proofs of the slice's surviving mutants (and
+their control mutant found different, as it must be), the starvation run on
+the frozen RTL, and the slice's write-pin hold (+30.4 ps after the tree,
++38.3 ps routed). ``make release`` and ``make handoff`` were not repeated.
+
 Continuous integration
 ----------------------
 
