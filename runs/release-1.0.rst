@@ -104,7 +104,7 @@ Repeat run
 ----------
 
 ``make signoff``, without a record, ran again from an empty ``build/``
-folder in the working checkout at commit ab3cbf9, whose flow inputs are
+folder in the working checkout at commit fa54ebc, whose flow inputs are
 those of f3a4b36, in 115 minutes on 8 threads (this host also took 34.1
 minutes for CI, against 18.7 before, so the times of the two runs do not
 compare). It ended with exit 0::
