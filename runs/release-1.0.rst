@@ -126,9 +126,9 @@ to the frozen RTL, the five proofs of the slice's surviving mutants (and
 their control mutant found different, as it must be), the starvation run on
 the frozen RTL, and the slice's write-pin hold (+30.4 ps after the tree,
 +38.3 ps routed). ``make release`` and ``make handoff`` then ran in the
-same checkout in 77 minutes together, with the verdicts and record lines of section Release bars
-(28, 30 and 31 checks) and the same four SDC checks (setup 36.7, 4165.7,
-17.9 and 4178.1 ps).
+same checkout in 77 minutes together, with the verdicts and record lines
+of section Release bars (28, 30 and 31 checks) and the same four SDC checks
+(setup 36.7, 4165.7, 17.9 and 4178.1 ps).
 
 Continuous integration
 ----------------------
