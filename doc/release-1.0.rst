@@ -2,10 +2,10 @@ Polar-Cascade-RF release 1.0
 ============================
 
 Release 1.0 is the register file and operand collector block at the
-specification's outline, with the late change applied by ECO. It is the
-repository at tag ``v1.0``. Its layouts and sign-off come from ``make
-signoff`` of commit f3a4b36 in a clean checkout, and the commits from there to
-the tag add only the run record and documents. Every level and the ECO database
+specification's outline, with the late change applied by ECO. It is commit
+f3a4b36 with the records that follow it. Its layouts and sign-off come from
+``make signoff`` of that commit in a clean checkout, and the commits after it
+add only run records and documents. Every level and the ECO database
 gave SIGNOFF PASS, also under the sign-off command's release bars (run record
 release-1.0).
 

@@ -57,11 +57,14 @@ wires. A narrow strap pair beside the slices feeds the east band's rail ends
 
 ## Status
 
-Release 1.0 (`doc/release-1.0.rst`) is the repository at tag `v1.0`. Its
-layouts and sign-off come from `make signoff`, `make release` and `make
-handoff` of commit f3a4b36 in a clean checkout; the commits since then add
-only the run record and documents. That run built the same layouts, DEF for
-DEF, and gave the same figures as the first release run, of commit 4863164.
+Release 1.0 (`doc/release-1.0.rst`) is commit f3a4b36 with the records
+that follow it. Its layouts and sign-off come from `make signoff`, `make
+release` and `make handoff` of that commit in a clean checkout; the commits
+since then add only run records and documents. That run built the same
+layouts, DEF for DEF, and gave the same figures as the first release run, of
+commit 4863164, and a repeat of the three from an empty build folder at
+commit fa54ebc gave the same verdicts and figures again (`runs/release-1.0.rst`,
+section Repeat run).
 
 Closed: the specification, reference model and testbench; the RTL at full
 size, frozen (`doc/plan.rst`, section RTL freeze); both levels synthesized,
