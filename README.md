@@ -63,8 +63,9 @@ release` and `make handoff` of that commit in a clean checkout; the commits
 since then add only run records and documents. That run built the same
 layouts, DEF for DEF, and gave the same figures as the first release run, of
 commit 4863164, and a repeat of the three from an empty build folder at
-commit fa54ebc gave the same verdicts and figures again (`runs/release-1.0.rst`,
-section Repeat run).
+commit fa54ebc gave SIGNOFF PASS and the same figures again, with one check
+more per configuration, the comparison with `runs/signoff.csv`
+(`runs/release-1.0.rst`, section Repeat run).
 
 Closed: the specification, reference model and testbench; the RTL at full
 size, frozen (`doc/plan.rst`, section RTL freeze); both levels synthesized,
