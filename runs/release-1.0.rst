@@ -130,6 +130,19 @@ same checkout in 77 minutes together, with the verdicts and record lines
 of section Release bars (28, 30 and 31 checks) and the same four SDC checks
 (setup 36.7, 4165.7, 17.9 and 4178.1 ps).
 
+Timing views by corner
+----------------------
+
+Each level's Liberty view is written in a session that loads one corner
+only, since a view written with several corners loaded takes the slow
+corner's clock-to-output at the fast corner too and would hide hold misses
+at the next level. The delivered views of the repeat run at commit fa54ebc
+were read for it: the first entry (least input slew and load) of the
+rise-delay table of every rising-edge arc gives, at the slow, typical and
+fast corners, 266 to 330, 192 to 232 and 150 to 177 ps for the slice's
+388 arcs, and 228 to 744, 153 to 508 and 110 to 401 ps for the top's 3,242
+(the ECO's within 5 ps of the top's). No fast view carries a slow figure.
+
 Continuous integration
 ----------------------
 
