@@ -142,18 +142,53 @@ prove-slice: $(PROOF_EQUAL:%=$(PROOF_DIR)/%/proof.log) $(PROOF_DIFFER:%=$(PROOF_
 
 # continuous integration
 # The test command. Every sign-off run has a folder of its own, because a
-# run empties its folder first.
+# run empties its folder first. The sign-off runs that call no make go in
+# the background beside the stages that do: the function checks beside the
+# flow, the layout checks beside the early runs, the target check and
+# equivalence. A background part writes its log to build/ci, which is
+# printed when it ends, and its failure fails the test command.
 CI_OUT := build/signoff/ci
+CI_LOG := build/ci
 CI_SIGNOFF := signoff run -j $(THREADS)
+CI_BESIDE_THREADS ?= 7
+CI_BESIDE_SIGNOFF := signoff run -j $(CI_BESIDE_THREADS)
 
-ci: ci-function ci-flow ci-early ci-layout ci-targets ci-equivalence
+ci: eco-src
+	$(call ci_beside,function,$(CI_BESIDE_FUNCTION),ci-flow)
+	$(call ci_beside,layout,$(CI_BESIDE_LAYOUT),ci-early ci-targets ci-equivalence)
 	@echo "ci: every stage passed"
 
-ci-function:
-	$(CI_SIGNOFF) signoff/pcrf_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/pcrf_top-function
-	$(CI_SIGNOFF) signoff/pcrf_slice.toml --only lock,design --out $(CI_OUT)/pcrf_slice-function
-	$(MAKE) --no-print-directory eco-src
-	$(CI_SIGNOFF) signoff/pcrf_top_eco.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/pcrf_top_eco-function
+# arguments: name of the background part, its commands, the make targets
+# that run meanwhile
+define ci_beside
+	@mkdir -p $(CI_LOG)
+	@( set -ex; $(2) ) > $(CI_LOG)/$(1).log 2>&1 & background=$$!; \
+	status=0; \
+	$(MAKE) --no-print-directory $(3) || status=1; \
+	beside=0; wait $$background || beside=1; \
+	echo "ci: $(1) checks, run beside $(3) (log $(CI_LOG)/$(1).log):"; \
+	cat $(CI_LOG)/$(1).log; \
+	if [ $$beside -ne 0 ]; then echo "FAIL ci: $(1) checks"; status=1; fi; \
+	exit $$status
+endef
+
+ci_function = \
+	$(1) signoff/pcrf_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/pcrf_top-function; \
+	$(1) signoff/pcrf_slice.toml --only lock,design --out $(CI_OUT)/pcrf_slice-function; \
+	$(1) signoff/pcrf_top_eco.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/pcrf_top_eco-function
+
+# legal placement, macros, supplies, routes and slack of what the flow built
+ci_layout = \
+	$(1) signoff/pcrf_slice.toml --only placement,macros,grid,routing,slack --out $(CI_OUT)/pcrf_slice-layout; \
+	$(1) signoff/pcrf_top.toml --only placement,macros,grid,routing,slack --out $(CI_OUT)/pcrf_top-layout; \
+	$(1) signoff/pcrf_top_eco.toml --only placement,macros,grid,routing,slack,frozen \
+	  --out $(CI_OUT)/pcrf_top_eco-layout
+
+CI_BESIDE_FUNCTION = $(call ci_function,$(CI_BESIDE_SIGNOFF))
+CI_BESIDE_LAYOUT = $(call ci_layout,$(CI_BESIDE_SIGNOFF))
+
+ci-function: eco-src
+	set -e; $(call ci_function,$(CI_SIGNOFF))
 
 # both levels through detailed routing, the slice's views in between, then
 # the late change's ECO on the routed top
@@ -164,12 +199,8 @@ ci-early: ci-flow
 	$(CI_SIGNOFF) signoff/pcrf_slice.toml --early build/pcrf_slice/3_place.def --out $(CI_OUT)/pcrf_slice-early
 	$(CI_SIGNOFF) signoff/pcrf_top.toml --early build/pcrf_top/3_place.def --out $(CI_OUT)/pcrf_top-early
 
-# legal placement, macros, supplies, routes and slack of what the flow built
 ci-layout: ci-flow
-	$(CI_SIGNOFF) signoff/pcrf_slice.toml --only placement,macros,grid,routing,slack --out $(CI_OUT)/pcrf_slice-layout
-	$(CI_SIGNOFF) signoff/pcrf_top.toml --only placement,macros,grid,routing,slack --out $(CI_OUT)/pcrf_top-layout
-	$(CI_SIGNOFF) signoff/pcrf_top_eco.toml --only placement,macros,grid,routing,slack,frozen \
-	  --out $(CI_OUT)/pcrf_top_eco-layout
+	set -e; $(call ci_layout,$(CI_SIGNOFF))
 
 .PHONY: ci ci-function ci-flow ci-early ci-layout ci-equivalence ci-targets
 
