@@ -156,6 +156,19 @@ equivalence runs the rest)::
 
 An earlier pass, of commit 8d763ee, took 18.7 minutes on the same stages.
 
+The serial test command took 40.5 minutes in a fresh clone of commit
+7d80258 on an idle host (function checks 13.0, flow 11.5, early runs 4.5,
+layout checks 10.5 minutes, the target check and equivalence the rest).
+From commit 63816b7 the sign-off runs that call no make go in the
+background beside the stages that do, with 7 cores beside the flow's 8:
+the function checks beside the flow, and the layout checks beside the
+early runs, the target check and equivalence. A fresh clone of the tree of
+63816b7 on the same host passed in 24.1 minutes, with 81 verdict lines
+equal to those of the serial run but for their times, and ``ci: every
+stage passed``. A background part that fails fails the test command: with
+its function checks replaced by ``false`` the command printed ``FAIL ci:
+function checks`` and stopped with an error before the layout checks.
+
 Not run
 -------
 
