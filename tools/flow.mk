@@ -130,6 +130,10 @@ report-slice:
 .PHONY: report-slice
 
 # timing views and abstract, one session for each corner
+# A view folder's views.done is written last, so the views are written
+# again only when their database, script or constraints change, and the
+# stages that read them by date are not redone by a make that finds
+# nothing changed.
 VIEW_STAGE ?= 6_final
 # arguments: the flow's command, stage, sdc, view folder, corners
 define write_views
@@ -138,9 +142,13 @@ define write_views
 	    VIEW_SDC=$(abspath $(3)) VIEW_STAGE=$(2) VIEW_DIR=$(abspath $(4)) \
 	    RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
 	done
+	touch $(4)/views.done
 endef
 
-views-slice: $(SLICE_RESULTS)/$(VIEW_STAGE).odb flow/common/views.tcl
+views-slice: build/pcrf_slice/views/views.done
+
+build/pcrf_slice/views/views.done: $(SLICE_RESULTS)/$(VIEW_STAGE).odb flow/common/views.tcl \
+  $(call stamp,$(pcrf_slice_SDC))
 	$(call write_views,$(SLICE_FLOW),$(VIEW_STAGE),$(pcrf_slice_SDC),build/pcrf_slice/views,slow fast typical)
 
 .PHONY: views-slice

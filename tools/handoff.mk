@@ -9,10 +9,16 @@ HANDOFF := build/handoff
 # typical libraries of the top, so they are given here.
 TOP_TYPICAL_LIBS = TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $(abspath build/pcrf_slice/views/pcrf_slice_typical.lib)'
 
-views-top: $(TOP_RESULTS)/6_final.odb flow/common/views.tcl
+TOP_VIEW_INPUTS = flow/common/views.tcl $(call stamp,$(pcrf_top_SDC)) build/pcrf_slice/views/views.done
+
+views-top: build/pcrf_top/views/views.done
+
+build/pcrf_top/views/views.done: $(TOP_RESULTS)/6_final.odb $(TOP_VIEW_INPUTS)
 	$(call write_views,$(TOP_FLOW) $(TOP_TYPICAL_LIBS),6_final,$(pcrf_top_SDC),build/pcrf_top/views,slow fast typical)
 
-views-eco: $(ECO_RESULTS)/6_final.odb flow/common/views.tcl
+views-eco: $(ECO_TOP)/views/views.done
+
+$(ECO_TOP)/views/views.done: $(ECO_RESULTS)/6_final.odb $(TOP_VIEW_INPUTS)
 	$(call write_views,$(ECO_FLOW) $(TOP_TYPICAL_LIBS),6_final,$(pcrf_top_SDC),$(ECO_TOP)/views,slow fast typical)
 
 # self-contained constraints, one file a mode, written from the delivered
