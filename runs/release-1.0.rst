@@ -169,6 +169,13 @@ stage passed``. A background part that fails fails the test command: with
 its function checks replaced by ``false`` the command printed ``FAIL ci:
 function checks`` and stopped with an error before the layout checks.
 
+Until commit d706b67 every make rewrote the slice's timing views, and with
+them redid the top's and the ECO's timing reports, so the test command did
+both twice, the second time while the background layout checks read the
+views. From d706b67 the views are written again only when their inputs
+change. A fresh clone of d706b67 wrote them and the reports once and passed
+in 22.3 minutes, with ``ci: every stage passed``.
+
 Not run
 -------
 

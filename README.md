@@ -130,7 +130,7 @@ and equivalence tools that `tools/README.rst` lists.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: lock, design, bench, coverage and mutant checks at both levels and on the late change, the flow at full size through routing and the ECO, the early sign-off run on each placed level, the layout and frozen checks, equivalence, and the floorplan and scan target check; the sign-off runs that call no make run beside the flow and beside the early runs (24.1 minutes in a fresh clone of the tree of 63816b7, `runs/release-1.0.rst`, section Continuous integration) |
+| `make ci` | The test command: lock, design, bench, coverage and mutant checks at both levels and on the late change, the flow at full size through routing and the ECO, the early sign-off run on each placed level, the layout and frozen checks, equivalence, and the floorplan and scan target check; the sign-off runs that call no make run beside the flow and beside the early runs (22.3 minutes in a fresh clone of d706b67, `runs/release-1.0.rst`, section Continuous integration) |
 | `make bench`, `make bench-eco` | Every testbench run, on the frozen RTL and on the patched copy |
 | `make place-slice`, `make place-top` | Synthesis and placement of each level |
 | `make eco-top` | The late change's ECO on the signed-off top (`eco/` holds its patches) |
