@@ -28,3 +28,9 @@ top_layer = "M7"
 
 [power]
 macro_mw.fakeregfile_128x64 = 1.5
+
+# power on the sustained workload, release 1.1: the top's 165 mW less its own 20.4 mW of logic,
+# shared by eight slices (release 1.0: 32.5 mW)
+[[goal]]
+figure = "power_mw"
+max = 18.0

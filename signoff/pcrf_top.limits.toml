@@ -95,3 +95,9 @@ max = 7
 [[goal]]
 figure = "die_area_um2"
 max = 42750
+
+# power on the sustained workload, release 1.1: 41% below release 1.0's 280.4 mW
+# (the slices' own runs, 8 x 32.5 mW, and 20.4 mW of the top's logic)
+[[goal]]
+figure = "power_mw"
+max = 165
