@@ -1,5 +1,5 @@
 # sources and constraints of each level
-pcrf_slice_RTL := rtl/pcrf_pkg.sv rtl/pcrf_clock_gate.sv rtl/pcrf_sram_128x64.sv \
+pcrf_slice_RTL := rtl/pcrf_pkg.sv rtl/pcrf_clock_gate.sv rtl/pcrf_macro_clock_gate.sv rtl/pcrf_sram_128x64.sv \
                   rtl/pcrf_slice.sv macros/fakeregfile_128x64.sv
 pcrf_slice_SDC := flow/constraints/pcrf_slice.sdc
 

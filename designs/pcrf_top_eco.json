@@ -5,6 +5,7 @@
     "build/eco/src/rtl/pcrf_sync.sv",
     "build/eco/src/rtl/pcrf_reset_sync.sv",
     "build/eco/src/rtl/pcrf_clock_gate.sv",
+    "build/eco/src/rtl/pcrf_macro_clock_gate.sv",
     "build/eco/src/rtl/pcrf_sram_128x64.sv",
     "build/eco/src/rtl/pcrf_slice.sv",
     "build/eco/src/rtl/pcrf_writeback.sv",

@@ -36,6 +36,7 @@ module pcrf_slice #(
 
   pcrf_sram_128x64 u_bank0 (
     .clk           (clk),
+    .test_enable   (scan_en),
     .read_enable   (rd_en[0]),
     .read_address  (rd_addr[6:0]),
     .read_data     (macro_data[0]),
@@ -47,6 +48,7 @@ module pcrf_slice #(
 
   pcrf_sram_128x64 u_bank1 (
     .clk           (clk),
+    .test_enable   (scan_en),
     .read_enable   (rd_en[1]),
     .read_address  (rd_addr[13:7]),
     .read_data     (macro_data[1]),
@@ -58,6 +60,7 @@ module pcrf_slice #(
 
   pcrf_sram_128x64 u_bank2 (
     .clk           (clk),
+    .test_enable   (scan_en),
     .read_enable   (rd_en[2]),
     .read_address  (rd_addr[20:14]),
     .read_data     (macro_data[2]),
@@ -69,6 +72,7 @@ module pcrf_slice #(
 
   pcrf_sram_128x64 u_bank3 (
     .clk           (clk),
+    .test_enable   (scan_en),
     .read_enable   (rd_en[3]),
     .read_address  (rd_addr[27:21]),
     .read_data     (macro_data[3]),

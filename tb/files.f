@@ -3,6 +3,7 @@ rtl/pcrf_pkg.sv
 rtl/pcrf_sync.sv
 rtl/pcrf_reset_sync.sv
 rtl/pcrf_clock_gate.sv
+rtl/pcrf_macro_clock_gate.sv
 rtl/pcrf_sram_128x64.sv
 rtl/pcrf_slice.sv
 rtl/pcrf_writeback.sv

@@ -7,6 +7,7 @@ export PLATFORM = asap7
 
 export VERILOG_FILES = $(PROJECT_DIR)/rtl/pcrf_pkg.sv \
                        $(PROJECT_DIR)/rtl/pcrf_clock_gate.sv \
+                       $(PROJECT_DIR)/rtl/pcrf_macro_clock_gate.sv \
                        $(PROJECT_DIR)/rtl/pcrf_sram_128x64.sv \
                        $(PROJECT_DIR)/rtl/pcrf_slice.sv
 export SDC_FILE = $(PROJECT_DIR)/flow/constraints/pcrf_slice.sdc
