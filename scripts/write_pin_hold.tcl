@@ -1,4 +1,4 @@
-# hold at the macros' write pins, fast corner
+# hold at the macros' write pins, fast corner, in one mode
 source [file join [file dirname [info script]] .. flow common corners.tcl]
 read_db $::env(STAGE_DB)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
@@ -7,7 +7,7 @@ if {[info exists ::env(STAGE_SPEF)] && $::env(STAGE_SPEF) ne ""} {
 } else {
   estimate_parasitics -placement
 }
-set ::SIGNOFF_MODE func
+set ::SIGNOFF_MODE $::env(STAGE_MODE)
 set ::clock_tree_built 1
 read_sdc $::env(STAGE_SDC)
 
@@ -57,6 +57,6 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
   }
 }
-puts [format "write pins %d, %d timed, worst fast-corner hold %.1f ps at %s, %d failing, hold buffers %d, %d write pins behind one" \
+puts [format "$::SIGNOFF_MODE: write pins %d, %d timed, worst fast-corner hold %.1f ps at %s, %d failing, hold buffers %d, %d write pins behind one" \
   [llength $pins] [llength $paths] $worst $worst_pin $failing $holds $buffered]
 report_checks -path_delay min -corner fast -to $worst_pin -format full_clock_expanded

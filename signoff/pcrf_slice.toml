@@ -34,7 +34,7 @@ reason = "scan flops are swapped and stitched after the floorplan; functional mo
 [[timing.port]]
 name = ["rd_*"]
 modes = ["func"]
-input_ns = [0.06, 0.72]
+input_ns = [0.06, 0.70]
 
 [[timing.port]]
 name = ["wr_*"]

@@ -90,13 +90,19 @@ if {$mode eq "shift"} {
 } else {
   # read port, sampled by the macros at edge 2
   # The grant is computed in cycle 2 from the collector state registered at
-  # edge 1 and reaches the slice late. The slice keeps 232 ps: 30 ps of
-  # uncertainty, 55 ps of derated macro setup, about 100 ps of buffers and
-  # wire over at most two macros, and some room for hold buffers. For hold
-  # the top is credited with its register and the arbiter's priority and
-  # address select, at least four gates (60 ps at the fast corner); with
-  # less, the hold buffers at the macro read pins would eat the setup room.
-  set_input_delay {*}$outside -max 720 $read_ports
+  # edge 1 and reaches the slice late. The slice keeps 252 ps: 30 ps of
+  # uncertainty, about 60 ps of setup at the read clock gate or of derated
+  # macro setup, about 100 ps of buffers and wire over at most two macros,
+  # and room for hold buffers. The read clock gate's check comes a gate
+  # delay ahead of rclk, and rclk a little after the registers' mean, so
+  # that the grant meets the gate; the address then needs hold buffers at
+  # the fast corner, which take their time from the same budget. The top
+  # met 720 ps with 59 ps to spare on the address and 72 ps on the grant at
+  # release 1.0, and gives 20 ps of it here. For hold the top is credited
+  # with its register and the arbiter's priority and address select, at
+  # least four gates (60 ps at the fast corner); with less, the hold buffers
+  # at the macro read pins would eat the setup room.
+  set_input_delay {*}$outside -max 700 $read_ports
   set_input_delay {*}$outside -min 60 $read_ports
 
   # write port, sampled by the macros at edge 1
