@@ -5,7 +5,7 @@
 # designs.
 EQUIV_SLICE := build/pcrf_slice/equiv
 EQUIV_SLICE_NETLIST := build/pcrf_slice/orfs/results/asap7/pcrf_slice/base/6_final.v
-EQUIV_SLICE_RTL := rtl/pcrf_pkg.sv rtl/pcrf_clock_gate.sv rtl/pcrf_sram_128x64.sv rtl/pcrf_slice.sv
+EQUIV_SLICE_RTL := rtl/pcrf_pkg.sv rtl/pcrf_clock_gate.sv rtl/pcrf_macro_clock_gate.sv rtl/pcrf_sram_128x64.sv rtl/pcrf_slice.sv
 EQUIV_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 EQUIV_LIBS := $(foreach vt,RVT LVT SLVT,$(addprefix $(EQUIV_LIB_DIR)/asap7sc7p5t_,\
   SEQ_$(vt)_SS_nldm_220123.lib INVBUF_$(vt)_SS_nldm_220122.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
