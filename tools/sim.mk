@@ -117,3 +117,40 @@ xcheck:
 # the same from the late change's patched copy
 xcheck-eco: $(ECO_SRC)/applied
 	$(call xcheck_run,$(ECO_SRC),tb/files.f,xcheck_eco)
+
+# the macro wrapper's gated clocks against the macro with free clocks
+SRAM_GATE_DIR := build/sram_gate
+SRAM_GATE_LIST := tb/sram_gate.f
+SRAM_GATE_SEED ?= 1
+SRAM_GATE_BAD := $(SRAM_GATE_DIR)/bad
+
+.PHONY: sram-gate sram-gate-bad
+
+# arguments: file list, log name
+define sram_gate_run
+	@mkdir -p $(SRAM_GATE_DIR)
+	@poppy sim -f $(1) --timescale 1ns/1ps --top pcrf_sram_gate_tb --seed $(SRAM_GATE_SEED) \
+	  > $(SRAM_GATE_DIR)/$(2).log 2>&1; echo $$? > $(SRAM_GATE_DIR)/$(2).log.rc
+	@grep -h -e '^SRAMGATE' -e '^duty' -e '^cycles' $(SRAM_GATE_DIR)/$(2).log || echo "$(2): no verdict"
+endef
+
+sram-gate:
+	$(call sram_gate_run,$(SRAM_GATE_LIST),sram_gate)
+	@[ "$$(cat $(SRAM_GATE_DIR)/sram_gate.log.rc)" = 0 ] && grep -q '^SRAMGATE PASS$$' $(SRAM_GATE_DIR)/sram_gate.log \
+	  && ! grep -q 'SRAMGATE FAIL' $(SRAM_GATE_DIR)/sram_gate.log
+
+# The read gate is opened by the write enable in a copy of the wrapper. The target passes only when the bench
+# fails on it with its own verdict.
+sram-gate-bad:
+	@mkdir -p $(SRAM_GATE_BAD)
+	@sed '/u_read_clock_gate/,/);/s/(read_enable)/(write_enable)/' rtl/pcrf_sram_128x64.sv \
+	  > $(SRAM_GATE_BAD)/pcrf_sram_128x64.sv
+	@! cmp -s rtl/pcrf_sram_128x64.sv $(SRAM_GATE_BAD)/pcrf_sram_128x64.sv \
+	  || { echo "sram-gate-bad: the fault was not put in"; exit 1; }
+	@sed 's#^rtl/pcrf_sram_128x64.sv$$#$(SRAM_GATE_BAD)/pcrf_sram_128x64.sv#' $(SRAM_GATE_LIST) > $(SRAM_GATE_BAD)/sram_gate.f
+	@grep -qx '$(SRAM_GATE_BAD)/pcrf_sram_128x64.sv' $(SRAM_GATE_BAD)/sram_gate.f \
+	  || { echo "sram-gate-bad: the file list does not name the faulty copy"; exit 1; }
+	$(call sram_gate_run,$(SRAM_GATE_BAD)/sram_gate.f,sram_gate_bad)
+	@[ "$$(cat $(SRAM_GATE_DIR)/sram_gate_bad.log.rc)" != 0 ] && grep -q '^SRAMGATE FAIL' $(SRAM_GATE_DIR)/sram_gate_bad.log \
+	  && ! grep -q 'SRAMGATE PASS' $(SRAM_GATE_DIR)/sram_gate_bad.log \
+	  && echo "sram-gate-bad: the faulty wrapper was caught"
