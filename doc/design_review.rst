@@ -7,6 +7,8 @@ timing budgets across the block's boundaries and corners, the clock, reset and
 power plans, and the design's own hazards. Every fault that could be shown with
 a failing case is listed below with its fix and the test or run that covers it.
 Tests are runs of the top-level testbench, named by their ``+test`` argument.
+Rows R16 to R24 come from a reading of release 1.1's plan, with the macro
+clock gates, against the requirements and the macro's Liberty.
 
 .. list-table::
    :header-rows: 1
@@ -197,3 +199,98 @@ Tests are runs of the top-level testbench, named by their ``+test`` argument.
      - The specification describes the turn-taking at 1 and names 0 as the
        only value that turns the age priority off.
      - ``+test=age`` (limit 1 against the model)
+   * - R16
+     - Release 1.1, macro clock gates. The macro's Liberty charges 1.345 pJ at
+       each edge of each clock pin, 2.82 mW a pin. One gate per macro, open
+       for a read or a write, is open in at least 43% of cycles and gives
+       about 19.5 mW a slice and 177 mW at the top, against goals of 18.0
+       and 165 mW.
+     - high
+     - Two gates per macro, ``rclk`` opened by the read enable and ``wclk``
+       by the write enable (design plan, sections Macro clock gates and
+       Power).
+     - Sign-off power of the slice, the top and the ECO, with the clock pins'
+       toggle rates (run record power-recovery)
+   * - R17
+     - Release 1.1. A gated clock net with one sink gets no tree, so the
+       macro pin would see the edge a gate delay later than on free clocks
+       (about 88 ps through ``ICGx1`` at the fast corner), against +30.4 ps
+       of write-pin hold after the tree at release 1.0, and nearer +10 ps in
+       shift. Repair would need up to about 2,000 hold buffers in full rows,
+       which R4 was meant to avoid.
+     - high
+     - The tree is balanced through the gates, and the gates' clock pins get
+       one buffer each, so ``wclk`` lands about where release 1.0 had it. The
+       write-pin hold check runs in both modes.
+     - ``make write-hold-slice`` (+31.4 ps in the functional mode and +11.4
+       ps in shift after the tree, +40.5 and +20.5 ps routed, 663 hold
+       buffers in the slice against 651)
+   * - R18
+     - Release 1.1. ``ICGx1`` drives the 25 fF clock pin and its wire with a
+       transition near 400 ps at the slow corner, against the macro's 227 ps
+       and the gate's own 320 ps, and repair does not touch clock nets.
+     - medium
+     - ``ICGx5``, with the tree builder's buffer behind it and the gate
+       placed beside the macro's clock pins.
+     - Slice sign-off, checks clocks (clock-pin slew at most 60 ps at the
+       typical corner) and electrical
+   * - R19
+     - Release 1.1. If a read gate's clock is taken a gate delay earlier to
+       keep ``rclk`` where it was, its enable check moves earlier too. With
+       the gate's setup of about 66 ps against the macro's derated 55 ps,
+       the one-cycle grant path (+30.6 ps at the slice, +31.6 ps at the top)
+       goes negative by 46 to 61 ps, and latency 6 leaves no stage to move
+       the grant into. The larger ``DC`` gates need over 100 ps of setup.
+     - high
+     - ``ICGx5`` (about 60 ps of setup), one buffer ahead of each gate's
+       clock pin, and 20 ps of the top's read-port margin given to the
+       slice's budget (720 to 700 ps outside the slice).
+     - Slice and top sign-off, check slack (gating checks at every corner),
+       and flat timing of both levels
+   * - R20
+     - Release 1.1. In shift ``scan_en`` must reach every gate, and the read
+       data must hold while ``rclk`` is stopped as it did while ``ren_in``
+       was low.
+     - medium
+     - ``scan_en`` is each gate's test enable, and ``ren_in`` and ``wen_in``
+       still carry the enables.
+     - ``make sram-gate`` (200,000 random cycles against the macro on free
+       clocks, read data held while the read enable is low, pulses counted
+       with ``scan_en`` high), ``make sram-gate-bad``, scan shift simulation
+       of both levels
+   * - R21
+     - Release 1.1. With only the read gate's clock moved later, ``rclk``
+       came about 50 ps after ``wclk`` at the slow corner, so a read and a
+       write of one entry at one edge would meet the macro in a fixed order
+       that release 1.0 did not have.
+     - medium
+     - Both gates of a macro get the same buffer, so ``rclk`` and ``wclk``
+       arrive together, as on free clocks.
+     - Routed slice, arrival at each macro's ``rclk`` and ``wclk`` (run
+       record power-recovery), ``make sram-gate`` (same-entry cycles)
+   * - R22
+     - Release 1.1. The bench cannot see the gating: a gate stuck open, or
+       ``ren_in`` tied high, leaves every port unchanged, so such a mutant
+       survives and a gate stuck open passes.
+     - medium
+     - A bench of the wrapper counts the pulses on each gated pin against
+       its enable and ``scan_en``, and is shown to fail on a faulty copy.
+     - ``make sram-gate``, ``make sram-gate-bad``, and the toggle rates of
+       the clock pins in the power runs
+   * - R23
+     - Release 1.1. The late change's ECO was made on release 1.0's top,
+       which has no macro clock gates, so its equivalence against the
+       release 1.1 RTL would fail at every macro clock pin.
+     - medium
+     - The ECO is made again on the release 1.1 top, and signed off there.
+     - ECO sign-off, equivalence of the ECO netlist
+   * - R24
+     - Release 1.1. The 43% read duty does not follow from the required
+       rate: at 0.85 bundles a cycle with evenly spread sources, each
+       macro's read enable would be high in about 46% of cycles, and the
+       slice's power near 16.1 mW.
+     - low
+     - The duty is taken from the power run of the sustained workload, as
+       the rate is, and both goals hold at 46% too.
+     - Sign-off power, toggle rates of ``rclk`` and ``wclk`` (run record
+       power-recovery)

@@ -187,7 +187,8 @@ collector ``c``.
    * - ``clk``
      - in
      - 1
-     - Core clock, to the macros' ``rclk`` and ``wclk`` and the flops.
+     - Core clock, to the flops and, through a clock gate on each pin, to
+       the macros' ``rclk`` and ``wclk``.
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - in, in, out
      - 1, 2, 2
@@ -446,11 +447,22 @@ the pins and the placement of the macros and the slices are fixed from
 there. From now on an RTL change needs a reason from a
 report, a review or a failing test, and its commit names that reason.
 
+Release 1.1 changes the RTL once, for power. The power report of release
+1.0's sign-off gave 32.5 mW for a slice, 29.2 mW of it in the four macros,
+and 5.66 mW of each macro's 7.29 mW was internal power on ``rclk`` and
+``wclk``, which the macro's Liberty charges at every clock edge whatever its
+enables are. Both pins toggled in every cycle. The macro wrapper now gates
+each pin by its own port's enable (section Macro clock gates). The ports,
+the pipeline and the behaviour at the top's ports are those of release 1.0,
+and the outline, the pins and the placement of the macros and the slices
+are unchanged.
+
 Late change
 -----------
 
 The age priority of the interface specification, section Age priority, is
-added after sign-off as an ECO on the signed-off top. The frozen RTL, bench
+added after sign-off as an ECO on the signed-off top. From release 1.1 on
+that is the top with the macro clock gates, and the ECO is made again on it. The frozen RTL, bench
 and layout scripts stay as they are, so that make rebuilds the signed-off
 database. The change is kept as two patches, one to the RTL and one to the
 reference model and bench, which make applies to a copy of the sources. The
@@ -498,13 +510,44 @@ flops of the west band, to the clock pins of the eight slices on their west
 edges and, through the mid-height channel, to the flops of the east band. The
 slices' clock pins are balanced against the top's flops with each slice's own
 insertion delay, so a slice pin receives the edge earlier by the delay of the
-slice's tree. Inside a slice the macros' ``rclk`` and ``wclk`` are on ``clk``,
-together with the slice's flops.
+slice's tree. Inside a slice the macros' ``rclk`` and ``wclk`` are on ``clk``
+behind their clock gates, together with the slice's flops.
 
 On the final layout the top's registers see the edge at 343 ps on average at
 the slow corner, and the slices' clock pins at about 190 to 200 ps, so that
 with the slice's own insertion delay its registers see it around the top's
 mean (sign-off, run record signoff-outline).
+
+Macro clock gates
+~~~~~~~~~~~~~~~~~
+
+Each macro has two clock gates in its wrapper: the read gate, opened by the
+bank's ``rd_en``, drives ``rclk``, and the write gate, opened by its
+``wr_en``, drives ``wclk``. The enables still reach ``ren_in`` and
+``wen_in``, so the macro reads and writes exactly as with free clocks, and
+while ``rclk`` is stopped its read data holds, as it does while ``ren_in``
+is low. ``scan_en`` opens both gates, so in shift the macros are clocked in
+every cycle, as in release 1.0. The gate is ``ICGx5``, the largest whose
+enable setup stays near 60 ps at the slow corner; the larger ``DC`` gates
+need 100 to 115 ps.
+
+The tree is balanced through the gates, so a gate's clock pin receives the
+edge one gate delay (about 50 ps at the slow corner) before the registers'
+mean, and the macro pin near the mean. The read gate's enable is the grant,
+the slice's latest input, and its check there missed by up to 4 ps after
+the tree. One buffer in front of every gate's clock pin, added after the
+tree is built, moves both gates' checks, ``rclk`` and ``wclk`` about 20 ps
+later at the slow corner. The two pins of a macro thus stay together, as
+they were on free clocks, so a read and a write of one entry at one edge
+meet the macro as in release 1.0. The gates are clock gating checks, not
+registers, and the registers on port paths stay within the 47.6 ps (5% of
+the period) that they may lie from the mean. The write gate's enable has
+over 100 ps to spare, and the hold at the write pins (design review row R4)
+is about what it was. The read data register has over 600 ps to spare, and
+the read address gets hold buffers at the fast corner. The top gives the
+slice 20 ps more of the read port's cycle for them: its read port paths had
+59 ps (address) and 72 ps (grant) to spare at release 1.0, and the slice's
+read port budget is now 700 ps outside the slice in place of 720.
 
 ``cfg_clk`` enters on the north edge and drives only the ``cfg_clk`` side of
 ``pcrf_cfg_port``, placed at the north end of the west band.
@@ -531,6 +574,14 @@ Clock gates
      - slice
      - ``disp_load``
      - 1 per slice
+   * - Macro ``rclk``
+     - slice
+     - ``rd_en`` of that bank
+     - 4 per slice
+   * - Macro ``wclk``
+     - slice
+     - ``wr_en`` of that bank
+     - 4 per slice
    * - Bundle output register
      - top
      - a new bundle is loaded
@@ -588,9 +639,21 @@ levels add, so the budget is shared between them.
      - 1%
      - 0.59% (sign-off, run record release-1.0)
 
-The slice's sign-off gives 32.5 mW per slice, of which the four macros take
-29.2 mW, about 7.3 mW each. The macro figure rests on the PDK's typical model
-of the macro, which has no slow or fast corner. The top's M7 straps are placed
+At release 1.0 the slice's sign-off gave 32.5 mW per slice, of which the
+four macros took 29.2 mW, about 7.3 mW each, and the top 280.4 mW, eight
+slices and 20.4 mW of its own logic. The macro's Liberty charges 1.345 pJ at
+each edge of each clock pin, 2.82 mW a pin at 1.05 GHz, and the
+specification adds 1.5 mW a macro. With the gates of section Macro clock
+gates, a pin toggles only in the cycles in which its enable is high. On the
+sustained workload ``ren_in`` is high in 43% of cycles and ``wen_in`` in
+9.5%, so a macro's clock pins take 2.82 x (0.43 + 0.095) = 1.48 mW in place
+of 5.66, and the macro 3.11 mW with its 1.5 mW and 0.13 mW of leakage. A
+slice then draws about 4 x 3.11 + 3.3 = 15.8 mW against its goal of 18.0,
+and the top about 8 x 15.8 + 20.4 = 147 mW against 165. One gate per macro,
+open for a read or a write, would be open in at least 43% of cycles and
+give about 19.5 mW a slice and 177 mW at the top, which misses both goals.
+Every power and drop figure rests on the PDK's typical model of the macro,
+which has no slow or fast corner, and is an estimate. The top's M7 straps are placed
 over each end and the middle of every slice, where the slice's M6 supply pin
 shapes take their current, because the drop gathered on those pins between
 straps of a plain pitch (2.38% before, run record top-ir-drop). Each band
