@@ -64,7 +64,7 @@ output_ns = [0.0, 0.70]
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
-output_ns = [0.0, 0.60]
+output_ns = [0.0, 0.70]
 
 # shift: the read port keeps the top's 60 ps, as in the functional mode,
 # because the same top register and arbiter drive it

@@ -148,7 +148,10 @@ if {$mode eq "shift"} {
   set_output_delay {*}$outside -min 0 $data_outputs
 
   # scan outputs, through the top to its own scan ports (475 ps)
-  set_output_delay {*}$outside -max 600 $scan_outputs
+  # The top's wires and buffers from a slice to those ports took up to
+  # 190 ps, and its tree can bring a slice's clock pin later than planned,
+  # so the slice keeps 222 ps.
+  set_output_delay {*}$outside -max 700 $scan_outputs
   set_output_delay {*}$outside -min 0 $scan_outputs
 
   # The layout repairs hold for shift as well, where only the read port
