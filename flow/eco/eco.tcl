@@ -646,6 +646,17 @@ set swapped_cells [dict create]
 set kept_thresholds [dict create]
 set hold_goal 10
 
+# A faster clock buffer would move the capture edge of every register
+# below it, so the tree's cells on a path are left as they are.
+proc drives_clock {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # start cells on the paths of one corner and kind that are short of a goal
 proc start_cells_on_paths {delay corner goal count} {
   global start_places
@@ -654,7 +665,7 @@ proc start_cells_on_paths {delay corner goal count} {
       -group_path_count $count -endpoint_path_count 1] {
     foreach pin [[$path_end path] pins] {
       set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-      if {$inst ne "NULL" && [dict exists $start_places [$inst getName]]} {
+      if {$inst ne "NULL" && [dict exists $start_places [$inst getName]] && ![drives_clock $inst]} {
         dict set cells [$inst getName] $inst
       }
     }
