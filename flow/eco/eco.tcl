@@ -723,6 +723,46 @@ write_spef $::env(ECO_SPEF)
 read_spef $::env(ECO_SPEF)
 report_slack "routed"
 threshold_swaps $setup_goal
+
+# slew swaps
+# The detailed route can lengthen a start net that repair may not buffer,
+# so a start cell that drives a pin over its slew limit moves up one
+# flavour instead, a round at a time.
+proc slew_swaps {} {
+  global db block start_places swapped_cells
+  set report [file join [file dirname $::env(ECO_DRC_REPORT)] slew_violators.rpt]
+  for {set round 0} {$round < 3} {incr round} {
+    report_check_types -max_slew -violators > $report
+    set drivers [dict create]
+    set channel [open $report]
+    foreach line [split [read $channel] \n] {
+      if {![regexp {^(\S+)/(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name pin]} continue
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} continue
+      set net [[$inst findITerm $pin] getNet]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          dict set drivers [[$iterm getInst] getName] [$iterm getInst]
+        }
+      }
+    }
+    close $channel
+    set swaps 0
+    dict for {name inst} $drivers {
+      if {![dict exists $start_places $name] || [drives_clock $inst]} continue
+      set master [$inst getMaster]
+      set faster [faster_flavour [$master getName]]
+      set new_master [expr {$faster eq "" ? "NULL" : [$db findMaster $faster]}]
+      if {$new_master eq "NULL" || [$new_master getWidth] != [$master getWidth]} continue
+      $inst swapMaster $new_master
+      dict set swapped_cells $name 1
+      incr swaps
+    }
+    puts [format "slew round %d: %d drivers of pins over their limit, %d swapped" $round [dict size $drivers] $swaps]
+    if {!$swaps} break
+  }
+}
+slew_swaps
 report_slack "routed, after threshold swaps, [dict size $swapped_cells] start cells"
 
 
