@@ -644,6 +644,20 @@ proc slvt_share {} {
 }
 set swapped_cells [dict create]
 set kept_thresholds [dict create]
+
+# one flavour faster in the same footprint; 1 if the cell was swapped
+proc swap_faster {name inst} {
+  global db swapped_cells
+  set master [$inst getMaster]
+  set faster [faster_flavour [$master getName]]
+  set new_master [expr {$faster eq "" ? "NULL" : [$db findMaster $faster]}]
+  if {$new_master eq "NULL" || [$new_master getWidth] != [$master getWidth]} {
+    return 0
+  }
+  $inst swapMaster $new_master
+  dict set swapped_cells $name 1
+  return 1
+}
 set hold_goal 10
 
 # A faster clock buffer would move the capture edge of every register
@@ -682,12 +696,7 @@ proc threshold_swaps {goal} {
       set master [$inst getMaster]
       if {[$master isBlock] || [regexp {^(SDF|DFF|ICG)} [$master getName]]} continue
       if {[dict exists $kept_thresholds $name]} continue
-      set faster [faster_flavour [$master getName]]
-      set new_master [expr {$faster eq "" ? "NULL" : [$db findMaster $faster]}]
-      if {$new_master eq "NULL" || [$new_master getWidth] != [$master getWidth]} continue
-      $inst swapMaster $new_master
-      dict set swapped_cells $name 1
-      incr swaps
+      incr swaps [swap_faster $name $inst]
     }
 
     # a swap that leaves a hold path short is taken back and not tried again
@@ -750,13 +759,7 @@ proc slew_swaps {} {
     set swaps 0
     dict for {name inst} $drivers {
       if {![dict exists $start_places $name] || [drives_clock $inst]} continue
-      set master [$inst getMaster]
-      set faster [faster_flavour [$master getName]]
-      set new_master [expr {$faster eq "" ? "NULL" : [$db findMaster $faster]}]
-      if {$new_master eq "NULL" || [$new_master getWidth] != [$master getWidth]} continue
-      $inst swapMaster $new_master
-      dict set swapped_cells $name 1
-      incr swaps
+      incr swaps [swap_faster $name $inst]
     }
     puts [format "slew round %d: %d drivers of pins over their limit, %d swapped" $round [dict size $drivers] $swaps]
     if {!$swaps} break
