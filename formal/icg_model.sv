@@ -24,14 +24,6 @@ module ICGx5_ASAP7_75t_R (
   output logic GCLK
 );
 
-  logic enable_latch;
-
-  always_latch begin
-    if (!CLK) begin
-      enable_latch = ENA | SE;
-    end
-  end
-
-  assign GCLK = CLK & enable_latch;
+  ICGx1_ASAP7_75t_R u_same (.*);
 
 endmodule
