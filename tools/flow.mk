@@ -123,6 +123,17 @@ write-hold-slice: $(SLICE_RESULTS)/4_cts.odb $(SLICE_RESULTS)/6_final.odb script
 
 .PHONY: write-hold-slice
 
+# arrival of the clock at each macro's rclk and wclk on the routed slice,
+# both corners; the pins must be reached by the clock
+clock-arrival-slice: $(SLICE_RESULTS)/6_final.odb scripts/macro_clock_arrival.tcl
+	mkdir -p build/clock_arrival
+	FLOW_HOME=$(FLOW_HOME) SLOW_LIBRARIES="$(SLICE_VIEW_LIBS_slow)" FAST_LIBRARIES="$(SLICE_VIEW_LIBS_fast)" \
+	  STAGE_DB=$(SLICE_RESULTS)/6_final.odb STAGE_SDC=$(WRITE_HOLD_SDC) STAGE_SPEF=$(SLICE_RESULTS)/6_final.spef \
+	  $(PNR_TOOL) -exit -no_init -threads $(THREADS) scripts/macro_clock_arrival.tcl > build/clock_arrival/slice.log 2>&1
+	grep -E "^(slow|fast)" build/clock_arrival/slice.log
+
+.PHONY: clock-arrival-slice
+
 # stage reports: make report-slice STAGE=3_place
 STAGE ?= 3_place
 report-slice:
