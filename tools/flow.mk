@@ -74,8 +74,17 @@ $(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_place.odb $(call stamp,flow/slice
 $(SLICE_RESULTS)/5_1_grt.odb: $(SLICE_RESULTS)/4_cts.odb
 	$(SLICE_FLOW) do-5_1_grt
 
-$(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/5_1_grt.odb
-	$(SLICE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+# The detailed route is repaired on extracted parasitics before fill, as at
+# the top: a hold buffer on write mask pins of two macros broke the slew
+# limit after the detailed route in a clean build. Hold is repaired only
+# where it misses; the tree's hold margin stands.
+$(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/5_1_grt.odb $(call stamp,tools/routed_repair.tcl)
+	$(SLICE_FLOW) do-5_2_route
+	FLOW_HOME=$(FLOW_HOME) STAGE_DB=$(SLICE_RESULTS)/5_2_route.odb STAGE_OUT=$(SLICE_RESULTS)/5_2_route.odb \
+	  STAGE_SDC=$(abspath $(pcrf_slice_SDC)) SETUP_GOAL=15 HOLD_GOAL=0 ROUTING_LAYERS="-signal M2-M6" \
+	  SLOW_LIBRARIES="$(SLICE_VIEW_LIBS_slow)" FAST_LIBRARIES="$(SLICE_VIEW_LIBS_fast)" \
+	  $(PNR_TOOL) -exit -no_init -threads $(THREADS) tools/routed_repair.tcl > $(SLICE_WORK)/routed_repair.log 2>&1
+	$(SLICE_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(SLICE_RESULTS)/6_final.odb: $(SLICE_RESULTS)/5_route.odb
 	$(SLICE_FLOW) do-finish do-gds

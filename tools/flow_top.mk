@@ -132,7 +132,7 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(call stamp,tools/routed_repair.tcl)
 	$(TOP_FLOW) do-5_2_route
 	FLOW_HOME=$(FLOW_HOME) STAGE_DB=$(TOP_RESULTS)/5_2_route.odb STAGE_OUT=$(TOP_RESULTS)/5_2_route.odb \
-	  STAGE_SDC=$(abspath $(pcrf_top_SDC)) SETUP_GOAL=15 HOLD_GOAL=10 \
+	  STAGE_SDC=$(abspath $(pcrf_top_SDC)) SETUP_GOAL=15 HOLD_GOAL=10 ROUTING_LAYERS="-signal M2-M7 -clock M4-M7" \
 	  SLOW_LIBRARIES="$(strip $(call corner_libs,SS) $(filter %slow.lib,$(TOP_SLICE_VIEWS)))" \
 	  FAST_LIBRARIES="$(strip $(call corner_libs,FF) $(filter %fast.lib,$(TOP_SLICE_VIEWS)))" \
 	  $(TOP_RUN) tools/routed_repair.tcl > $(TOP_WORK)/routed_repair.log 2>&1

@@ -1,8 +1,10 @@
-# repair on the routed top
+# repair on a routed level
 # Timing and the slew limit are repaired on extracted parasitics, with the
-# routes mended by laypnr's repair_routed_timing, before fill. The routed
-# top misses only on the writeback paths into the far slices, whose wires
-# the global route underestimates.
+# routes mended by laypnr's repair_routed_timing, before fill. The global
+# route underestimates some long wires: at the top the writeback paths into
+# the far slices missed setup, and in the slice a hold buffer that drives
+# write mask pins of two macros broke the slew limit after the detailed
+# route. ROUTING_LAYERS holds the level's set_routing_layers options.
 source [file join [file dirname [info script]] .. flow common corners.tcl]
 read_db $::env(STAGE_DB)
 set ::SIGNOFF_MODE func
@@ -10,7 +12,7 @@ set ::clock_tree_built 1
 read_sdc $::env(STAGE_SDC)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQx4* DFFASRHQNx1*}
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers {*}$::env(ROUTING_LAYERS)
 
 define_process_corner -ext_model_index 0 X
 repair_routed_timing -setup_margin $::env(SETUP_GOAL) -hold_margin $::env(HOLD_GOAL) \
