@@ -85,7 +85,11 @@ check-targets-top:
 # Each survivor of the slice's mutant run that a test can't reach is proved
 # equal to the slice at its ports, with the macro model, from a start of
 # zeros. The copy that must differ shows that the proof sees a changed read
-# gate. The proof takes about 90 s per mutant.
+# gate. Signal correspondence merges the two copies' macro contents, and
+# property-directed reachability proves what is left: with the macro clocks
+# gated, the correspondence alone no longer closes the read data registers,
+# and the earlier engine ran out of its 20 minutes. A proof takes about two
+# minutes; one that is not decided within its limit fails.
 PROOF_DIR := build/formal
 PROOF_EQUAL := read_en_q_bank0 read_en_q_bank1 read_en_q_bank2 read_en_q_bank3 test_enable_bank2
 PROOF_DIFFER := read_en_q_low_bank0
@@ -112,7 +116,7 @@ $(PROOF_DIR)/%/miter.aig: $(PROOF_DIR)/%/mutant.sv $(PROOF_SOURCES)
 	mv $@.new $@
 
 $(PROOF_DIR)/%/proof.log: $(PROOF_DIR)/%/miter.aig
-	timeout 1200 yosys-abc -c "read_aiger $<; print_stats; &get; &scl; &lcorr; &scorr -F 4; &put; print_stats; dprove" \
+	timeout 1200 yosys-abc -c "read_aiger $<; print_stats; &get; &scl; &lcorr; &scorr -F 4; &put; print_stats; pdr -T 1100" \
 	  > $@.new 2>&1; echo $$? > $@.rc
 	mv $@.new $@
 
@@ -122,7 +126,7 @@ prove-slice: $(PROOF_EQUAL:%=$(PROOF_DIR)/%/proof.log) $(PROOF_DIFFER:%=$(PROOF_
 	@status=0; \
 	for name in $(PROOF_EQUAL); do \
 	  log=$(PROOF_DIR)/$$name/proof.log; \
-	  if [ "$$(cat $$log.rc)" = 0 ] && grep -q -e '^UNSATISFIABLE' -e 'Networks are equivalent' $$log; then \
+	  if [ "$$(cat $$log.rc)" = 0 ] && grep -q '^Property proved' $$log; then \
 	    echo "PROVED $$name: equal to the slice at every output"; \
 	  else \
 	    echo "FAIL $$name: $$(tail -n 1 $$log)"; status=1; \
@@ -130,7 +134,7 @@ prove-slice: $(PROOF_EQUAL:%=$(PROOF_DIR)/%/proof.log) $(PROOF_DIFFER:%=$(PROOF_
 	done; \
 	for name in $(PROOF_DIFFER); do \
 	  log=$(PROOF_DIR)/$$name/proof.log; \
-	  if [ "$$(cat $$log.rc)" = 0 ] && grep -q 'Networks are not equivalent' $$log; then \
+	  if [ "$$(cat $$log.rc)" = 0 ] && grep -q 'was asserted in frame' $$log; then \
 	    echo "DIFFERS $$name, as it must: $$(grep -m1 'was asserted' $$log)"; \
 	  else \
 	    echo "FAIL $$name: no counterexample, $$(tail -n 1 $$log)"; status=1; \
@@ -244,7 +248,8 @@ flat-timing-eco:
 # sign-off
 # Every level from a clean checkout to GDS and the late change's ECO, the
 # sign-off command at each level (the slice first, since the top's levels
-# check reads its run) and on the ECO database, then the project's own checks.
+# check reads its run) and on the ECO database, then the project's own checks,
+# all of them even where one fails (make -k), and the make fails after them.
 # SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
@@ -255,7 +260,7 @@ signoff:
 	$(MAKE) --no-print-directory eco-src synth-eco
 	signoff run -j $(THREADS) $(SIGNOFF_ARGS) signoff/pcrf_top_eco.toml
 	$(MAKE) --no-print-directory build/pcrf_slice/3_place.def build/pcrf_top/3_place.def
-	$(MAKE) --no-print-directory check-targets flat-timing flat-timing-eco scan-sim-slice scan-sim-top \
+	$(MAKE) --no-print-directory -k check-targets flat-timing flat-timing-eco scan-sim-slice scan-sim-top \
 	  scan-sim-eco xcheck xcheck-eco equiv-slice equiv-top equiv-eco equiv-eco-frozen prove-slice bench-age-frozen sram-gate sram-gate-bad \
 	  write-hold-slice
 
