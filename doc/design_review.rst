@@ -220,11 +220,15 @@ clock gates, against the requirements and the macro's Liberty.
        which R4 was meant to avoid.
      - high
      - The tree is balanced through the gates, and the gates' clock pins get
-       one buffer each, so ``wclk`` lands about where release 1.0 had it. The
-       write-pin hold check runs in both modes.
-     - ``make write-hold-slice`` (+31.4 ps in the functional mode and +11.4
-       ps in shift after the tree, +40.5 and +20.5 ps routed, 663 hold
-       buffers in the slice against 651)
+       one buffer each, so ``wclk`` is not left a whole gate delay behind
+       the tree. Routed, it lands about 30 ps (slow corner) and 13 ps (fast)
+       later than at release 1.0, and the tree's hold repair gives the write
+       pins the difference. The write-pin hold check runs in both modes.
+     - ``make write-hold-slice`` (+29.7 ps in the functional mode and +9.7
+       ps in shift after the tree, +30.5 and +10.5 ps routed; 440 hold
+       buffers after the tree against 464 at release 1.0, but 352 write pins
+       behind one against 199), ``make clock-arrival-slice`` (run record
+       power-recovery)
    * - R18
      - Release 1.1. ``ICGx1`` drives the 25 fF clock pin and its wire with a
        transition near 400 ps at the slow corner, against the macro's 227 ps
@@ -266,8 +270,10 @@ clock gates, against the requirements and the macro's Liberty.
      - medium
      - Both gates of a macro get the same buffer, so ``rclk`` and ``wclk``
        arrive together, as on free clocks.
-     - Routed slice, arrival at each macro's ``rclk`` and ``wclk`` (run
-       record power-recovery), ``make sram-gate`` (same-entry cycles)
+     - ``make clock-arrival-slice`` on the routed slice (``rclk`` and
+       ``wclk`` of each macro within 5.7 ps of each other at both corners,
+       against 4.0 ps at release 1.0; run record power-recovery), ``make
+       sram-gate`` (same-entry cycles)
    * - R22
      - Release 1.1. The bench cannot see the gating: a gate stuck open, or
        ``ren_in`` tied high, leaves every port unchanged, so such a mutant

@@ -9,6 +9,15 @@ delivered as a hard block, twice as tall as it is wide, to sit beside the ALU
 lane stack. The behaviour at the ports is given in the interface
 specification, and the floorplan and its derivations in the design plan.
 
+Release 1.1 is a drop-in for release 1.0. Its abstract is unchanged: the
+top's LEF written from each release's routed top is the same file, with the
+same outline, pins, pin layers and pin order (run record power-recovery,
+section The abstract). Only the timing models, netlists, parasitics and GDS
+change. On the bench's sustained workload the block draws 146.4 mW before
+the late change and 146.6 mW after it, against 280.4 and 280.6 mW at
+release 1.0 (run record power-recovery), figures that rest on the
+macros' typical-only model and are estimates.
+
 Clocks
 ------
 
@@ -196,10 +205,11 @@ matches the ALU lane pitch. A sixteenth of the west or east edge is 18.259 um.
 The block routes its signals on M1 to M7 and carries its power grid on M8 and
 M9, so it leaves no layer for chip wiring across it. Its supply is taken from
 the M8 and M9 grid. The 3% static drop allowed on each rail is budgeted inside
-the block, so the chip's own drop to the block's grid adds to it. The slice's
-sign-off measured 0.59%, and the top's 1.24% before the late change and 1.28%
-after it (run records release-1.0 and eco-release), each with the supply
-taken as ideal at the top's M9 straps.
+the block, so the chip's own drop to the block's grid adds to it. At release
+1.1 the slice's sign-off measured 0.34%, and the top's 1.01% before the late
+change and 1.02% after it (run records release-1.1 and power-recovery),
+each with the supply taken as ideal at the top's M9 straps; release 1.0 had
+0.59%, 1.24% and 1.28%.
 
 Scan
 ----
@@ -284,10 +294,11 @@ The PDK provides only a typical model of ``fakeregfile_128x64`` (0.7 V, 25 C),
 with no slow or fast corner. Every figure that rests on it is an estimate: the
 slack of paths that start or end at a macro pin at the slow and fast corners,
 the hold margin at the macro write pins, and the power and static drop. The
-slice's sign-off puts the four macros of a slice at 29.2 mW of its 32.5 mW
-(run record slice-n8-layout-and-signoff). No port path passes through a macro,
+slice's sign-off puts the four macros of a slice at 12.5 mW of its 15.7 mW at
+release 1.1, against 29.2 of 32.5 mW at release 1.0 (run record
+power-recovery). No port path passes through a macro,
 so the port timing in the block's Liberty model does not rest on the SRAM
 model. The outline and areas in the design plan are measured on the layouts
-of the run record release-1.0. The hand-off does not cover the chip's own
+of the run record release-1.0, which release 1.1 keeps. The hand-off does not cover the chip's own
 drop to the block's grid, the power of any workload other than the bench's,
 or a model of the macros other than the typical one.

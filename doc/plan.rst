@@ -542,8 +542,11 @@ they were on free clocks, so a read and a write of one entry at one edge
 meet the macro as in release 1.0. The gates are clock gating checks, not
 registers, and the registers on port paths stay within the 47.6 ps (5% of
 the period) that they may lie from the mean. The write gate's enable has
-over 100 ps to spare, and the hold at the write pins (design review row R4)
-is about what it was. The read data register has over 600 ps to spare, and
+over 100 ps to spare. The hold at the write pins (design review row R4)
+after the tree is what it was within 1 ps, but the later macro edge puts
+hold buffers in front of more write pins (352 of 544 against 199, run
+record power-recovery), with fewer hold buffers in the slice in all. The
+read data register has over 600 ps to spare, and
 the read address gets hold buffers at the fast corner. The top gives the
 slice 20 ps more of the read port's cycle for them: its read port paths had
 59 ps (address) and 72 ps (grant) to spare at release 1.0, and the slice's
@@ -633,11 +636,13 @@ levels add, so the budget is shared between them.
    * - Top
      - Grid to the slice supply pins and the top's cell rails
      - 2%
-     - 1.24% (sign-off, run record release-1.0)
+     - 1.01% at release 1.1 and 1.24% at release 1.0 (sign-off, run records
+       release-1.1 and release-1.0)
    * - Slice
      - Supply pins to the cells and the macro pins
      - 1%
-     - 0.59% (sign-off, run record release-1.0)
+     - 0.34% at release 1.1 and 0.59% at release 1.0 (sign-off, run records
+       release-1.1 and release-1.0)
 
 At release 1.0 the slice's sign-off gave 32.5 mW per slice, of which the
 four macros took 29.2 mW, about 7.3 mW each, and the top 280.4 mW, eight
@@ -652,6 +657,8 @@ slice then draws about 4 x 3.11 + 3.3 = 15.8 mW against its goal of 18.0,
 and the top about 8 x 15.8 + 20.4 = 147 mW against 165. One gate per macro,
 open for a read or a write, would be open in at least 43% of cycles and
 give about 19.5 mW a slice and 177 mW at the top, which misses both goals.
+The sign-off runs of release 1.1 gave 1.49 mW of internal power a macro,
+15.7 mW a slice and 146.4 mW at the top (run record power-recovery).
 Every power and drop figure rests on the PDK's typical model of the macro,
 which has no slow or fast corner, and is an estimate. The top's M7 straps are placed
 over each end and the middle of every slice, where the slice's M6 supply pin
