@@ -122,9 +122,8 @@ xcheck-eco: $(ECO_SRC)/applied
 SRAM_GATE_DIR := build/sram_gate
 SRAM_GATE_LIST := tb/sram_gate.f
 SRAM_GATE_SEED ?= 1
-SRAM_GATE_BAD := $(SRAM_GATE_DIR)/bad
 
-.PHONY: sram-gate sram-gate-bad
+.PHONY: sram-gate sram-gate-bad sram-gate-open
 
 # arguments: file list, log name
 define sram_gate_run
@@ -139,18 +138,29 @@ sram-gate:
 	@[ "$$(cat $(SRAM_GATE_DIR)/sram_gate.log.rc)" = 0 ] && grep -q '^SRAMGATE PASS$$' $(SRAM_GATE_DIR)/sram_gate.log \
 	  && ! grep -q 'SRAMGATE FAIL' $(SRAM_GATE_DIR)/sram_gate.log
 
-# The read gate is opened by the write enable in a copy of the wrapper. The target passes only when the bench
-# fails on it with its own verdict.
+# A faulty copy of the wrapper, on which the bench must fail with its own
+# verdict. argument: target name, whose SRAM_GATE_EDIT_ holds the sed edit
+define sram_gate_fault
+	@mkdir -p $(SRAM_GATE_DIR)/$(1)
+	@sed '$(SRAM_GATE_EDIT_$(1))' rtl/pcrf_sram_128x64.sv > $(SRAM_GATE_DIR)/$(1)/pcrf_sram_128x64.sv
+	@! cmp -s rtl/pcrf_sram_128x64.sv $(SRAM_GATE_DIR)/$(1)/pcrf_sram_128x64.sv \
+	  || { echo "$(1): the fault was not put in"; exit 1; }
+	@sed 's#^rtl/pcrf_sram_128x64.sv$$#$(SRAM_GATE_DIR)/$(1)/pcrf_sram_128x64.sv#' $(SRAM_GATE_LIST) > $(SRAM_GATE_DIR)/$(1)/sram_gate.f
+	@grep -qx '$(SRAM_GATE_DIR)/$(1)/pcrf_sram_128x64.sv' $(SRAM_GATE_DIR)/$(1)/sram_gate.f \
+	  || { echo "$(1): the file list does not name the faulty copy"; exit 1; }
+	$(call sram_gate_run,$(SRAM_GATE_DIR)/$(1)/sram_gate.f,$(1))
+	@[ "$$(cat $(SRAM_GATE_DIR)/$(1).log.rc)" != 0 ] && grep -q '^SRAMGATE FAIL' $(SRAM_GATE_DIR)/$(1).log \
+	  && ! grep -q 'SRAMGATE PASS' $(SRAM_GATE_DIR)/$(1).log \
+	  && echo "$(1): the faulty wrapper was caught"
+endef
+
+# the read gate opened by the write enable
+SRAM_GATE_EDIT_sram-gate-bad := /u_read_clock_gate/,/);/s/(read_enable)/(write_enable)/
 sram-gate-bad:
-	@mkdir -p $(SRAM_GATE_BAD)
-	@sed '/u_read_clock_gate/,/);/s/(read_enable)/(write_enable)/' rtl/pcrf_sram_128x64.sv \
-	  > $(SRAM_GATE_BAD)/pcrf_sram_128x64.sv
-	@! cmp -s rtl/pcrf_sram_128x64.sv $(SRAM_GATE_BAD)/pcrf_sram_128x64.sv \
-	  || { echo "sram-gate-bad: the fault was not put in"; exit 1; }
-	@sed 's#^rtl/pcrf_sram_128x64.sv$$#$(SRAM_GATE_BAD)/pcrf_sram_128x64.sv#' $(SRAM_GATE_LIST) > $(SRAM_GATE_BAD)/sram_gate.f
-	@grep -qx '$(SRAM_GATE_BAD)/pcrf_sram_128x64.sv' $(SRAM_GATE_BAD)/sram_gate.f \
-	  || { echo "sram-gate-bad: the file list does not name the faulty copy"; exit 1; }
-	$(call sram_gate_run,$(SRAM_GATE_BAD)/sram_gate.f,sram_gate_bad)
-	@[ "$$(cat $(SRAM_GATE_DIR)/sram_gate_bad.log.rc)" != 0 ] && grep -q '^SRAMGATE FAIL' $(SRAM_GATE_DIR)/sram_gate_bad.log \
-	  && ! grep -q 'SRAMGATE PASS' $(SRAM_GATE_DIR)/sram_gate_bad.log \
-	  && echo "sram-gate-bad: the faulty wrapper was caught"
+	$(call sram_gate_fault,sram-gate-bad)
+
+# the read gate's enable stuck at 1, the mutant that survives the top's bench:
+# it changes no port, only the clock pulses
+SRAM_GATE_EDIT_sram-gate-open := /u_read_clock_gate/,/);/s/(read_enable)/(read_enable || 1)/
+sram-gate-open:
+	$(call sram_gate_fault,sram-gate-open)
