@@ -281,8 +281,9 @@ clock gates, against the requirements and the macro's Liberty.
      - medium
      - A bench of the wrapper counts the pulses on each gated pin against
        its enable and ``scan_en``, and is shown to fail on a faulty copy.
-     - ``make sram-gate``, ``make sram-gate-bad``, and the toggle rates of
-       the clock pins in the power runs
+     - ``make sram-gate``, ``make sram-gate-bad``, ``make sram-gate-open``
+       (the read gate stuck open, a mutant that survives the top's bench),
+       and the toggle rates of the clock pins in the power runs
    * - R23
      - Release 1.1. The late change's ECO was made on release 1.0's top,
        which has no macro clock gates, so its equivalence against the
