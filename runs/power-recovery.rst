@@ -44,7 +44,7 @@ How the figures were made
 -------------------------
 
 Release 1.1's figures come from ``make signoff SIGNOFF_ARGS=--record`` in a
-fresh clone of commit ff80f81 with an empty ``build/`` folder (run record
+fresh clone of commit 5ccebdd with an empty ``build/`` folder (run record
 release-1.1). Release 1.0's come from the run record release-1.0 and, for
 the power by group, the clock pins' toggle rates, the clock pin arrivals and
 the abstract, from release 1.0 built again from commit f3a4b36 in a fresh
@@ -272,8 +272,9 @@ review, row R21).
 The abstract
 ------------
 
-The top's abstract was written by ``make views-top`` from the routed top of
-release 1.1 and from that of release 1.0 built again from commit f3a4b36.
+The top's abstract of release 1.1, as ``make handoff`` delivers it, was
+set beside the one that ``make views-top`` wrote from release 1.0 built
+again from commit f3a4b36.
 The two files are identical, byte for byte (SHA-256 beginning
 2085e9ddf71b2997 for both): ``SIZE 146.07 BY 292.14``, 2,279 pins (2,277
 signal bits, ``VDD`` and ``VSS``), 2,157 of them on M4 on the west and east
@@ -285,7 +286,7 @@ order, outline and placement of the release 1.1 top.
 Own checks
 ----------
 
-All in the clean ``make signoff`` of ff80f81 (run record release-1.1), on
+All in the clean ``make signoff`` of 5ccebdd (run record release-1.1), on
 the layouts above: the floorplan and scan target check (32 items, 54.6%
 placed at the top), flat timing in both modes at both corners of the top
 and the ECO, the scan shift through every chain of the slice (2), the top
@@ -294,13 +295,16 @@ frozen and the patched top (760 edges, 268 bundles each), equivalence of
 the three routed netlists and the ECO netlist not equivalent to the frozen
 RTL, the five proofs of the slice's surviving mutants and their faulty
 copy refuted, the starvation run on the frozen RTL, the wrapper's gating
-bench and its faulty copy, and the slice's write-pin hold in both modes.
+bench and its two faulty copies, and the slice's write-pin hold in both
+modes.
 The gating bench ran 200,260 cycles (54,848 reads, 59,913 writes, 11,379
 of them to one address at one edge, 15,988 with ``scan_en`` high) with a
 pulse on ``rclk`` and ``wclk`` in every cycle whose enable or ``scan_en``
 was high and in no other, and the read data equal to the macro's on free
 clocks; the copy whose read gate takes the write enable failed with 39,883
-wrong pulses and 55,448 wrong words. The late change's ECO added 323 cells,
+wrong pulses and 55,448 wrong words, and the copy whose read gate is stuck
+open, a mutant that survives the top's bench since it changes no port,
+with 138,354 wrong pulses and no wrong word. The late change's ECO added 323 cells,
 moved or removed none and resized 146 to a faster threshold, with one
 driver swapped for a pin over its slew limit after routing.
 
@@ -312,7 +316,8 @@ check alone at each level, not the whole sign-off; its write-pin hold was
 run in the functional mode only, which its script knew. The power of any
 workload other than the bench's sustained one was not computed. The layout
 pictures below were drawn by ``scripts/layout_picture.tcl`` (slice) and
-``flow/top/picture.tcl`` (top) from the DEFs of the clean run.
+``flow/top/picture.tcl`` (top) from the DEFs of the clean run of commit
+ff80f81, which equal those of 5ccebdd's.
 
 .. image:: pcrf_slice_release11_final.png
    :width: 600
