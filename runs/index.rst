@@ -171,3 +171,25 @@ table.
      - incremental route of 2,356 nets
      - 0
      - 42,673 (die, unchanged)
+   * - ``power-recovery``
+     - 5ccebdd (first ff80f81), and f3a4b36 rebuilt
+     - slice, top and ECO, 8, macro clocks gated
+     - sign-off power, drop and timing before and after, the abstracts
+       compared
+     - +32.1 slice, +21.4 top, +20.1 ECO
+     - 0
+     - +9.2 slice, +15.4 top, +15.1 ECO
+     - closed in detailed route
+     - 0
+     - 3,135 slice, 42,673 top (die, unchanged)
+   * - ``release-1.1``
+     - 5ccebdd (first ff80f81)
+     - slice, top and ECO, from a clean checkout
+     - ``make signoff`` and ``make release``, SIGNOFF PASS at every level
+       with the power goals
+     - +32.1 slice, +21.4 top, +20.1 ECO
+     - 0
+     - +9.2 slice, +15.4 top, +15.1 ECO
+     - closed in detailed route
+     - 0
+     - 3,135 slice, 42,673 top (die)
