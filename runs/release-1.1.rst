@@ -103,8 +103,9 @@ Release bars
 ------------
 
 ``make release`` ran the command with ``--release`` on each configuration in
-the same clone, against the figures that the run above recorded, in 33.3
-minutes::
+the same clone, against the figures of ``runs/signoff.csv``, in 35.0
+minutes, with the same verdicts and record lines as in the clone of
+ff80f81::
 
    SIGNOFF PASS pcrf_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS pcrf_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
@@ -130,7 +131,7 @@ these survivors, which the README lists:
 Hand-off
 --------
 
-``make handoff`` wrote every view to ``build/handoff`` in 2.4 minutes, as
+``make handoff`` wrote every view to ``build/handoff`` in 3.5 minutes, as
 listed in the integration notes, section Hand-off views. Each mode's
 self-contained SDC was read alone on the delivered netlist and its slow
 SPEF::
@@ -142,8 +143,10 @@ SPEF::
 
 The SDC check times the top on the slice's slow Liberty view with the slow
 SPEF alone, so its slack checks the file and is not the sign-off figure.
-The delivered ``pcrf_top.lef`` and ``pcrf_top_eco.lef`` are byte for byte
-the LEF of release 1.0 (run record power-recovery, section The abstract).
+The four SDC checks gave the same figures in the clone of ff80f81. The
+delivered ``pcrf_top.lef`` and ``pcrf_top_eco.lef`` are byte for byte the
+LEF of release 1.0 (run record power-recovery, section The abstract), in
+both clones.
 
 Continuous integration
 ----------------------
