@@ -83,7 +83,7 @@ power goal. The own checks, in the same make::
    flat shift SS hold 33.7 ps                  flat shift FF hold 17.8 ps
    SCAN PASS: 2 chains (slice), 21 chains (top), 21 chains (ECO, chain 17 at 988 flops)
    XCHECK PASS (frozen RTL), XCHECK PASS (patched RTL): edges 760, requests 280, bundles 268, control accesses 22
-   equivalence: the slice, the top, and the ECO against the patched RTL proved equal
+   equivalence: the slice and the top against the RTL, the ECO against the patched RTL, proved equal
    ECO netlist against the frozen RTL: not equivalent, as it must be
    PROVED read_en_q_bank0 to read_en_q_bank3, test_enable_bank2; DIFFERS read_en_q_low_bank0, as it must (frame 9)
    frozen age_frozen: BENCH PASS
