@@ -28,11 +28,12 @@ diff -ruN a/rtl/pcrf_collector_ctrl.sv b/rtl/pcrf_collector_ctrl.sv
  
    // head decode
    assign head_source = {head_src2, head_src1, head_src0};
-@@ -452,6 +458,32 @@
+@@ -452,6 +458,33 @@
      end
    end
  
-+  // age of each request, counted while it waits without a grant
++  // age of each request, counted in every cycle in which one of its reads
++  // waits, whether or not another is granted
 +  always_comb begin
 +    for (int c = 0; c < N; c++) begin
 +      waits[c] = 1'b0;
@@ -40,7 +41,7 @@ diff -ruN a/rtl/pcrf_collector_ctrl.sv b/rtl/pcrf_collector_ctrl.sv
 +        waits[c] = waits[c] | request_q[b][c];
 +      end
 +      urgent[c] = age_limit != 3'd0 && waits[c] && !(|granted_next[c]) && age_q[c] >= age_limit - 3'd1;
-+      if (!waits[c] || |granted_next[c]) begin
++      if (!waits[c]) begin
 +        age_next[c] = 3'd0;
 +      end else if (age_q[c] == 3'd7) begin
 +        age_next[c] = 3'd7;
@@ -61,7 +62,7 @@ diff -ruN a/rtl/pcrf_collector_ctrl.sv b/rtl/pcrf_collector_ctrl.sv
    // a bank counts a conflict while a read of it still waits after this cycle's grants
    always_comb begin
      for (int b = 0; b < BANKS; b++) begin
-@@ -531,11 +563,27 @@
+@@ -531,11 +564,27 @@
      end
    end
  
@@ -101,7 +102,7 @@ diff -ruN a/rtl/pcrf_csr.sv b/rtl/pcrf_csr.sv
    input  logic [3:0]  conflict,
    input  logic [3:0]  grant_first,
    input  logic [3:0]  grant_second
-@@ -25,6 +26,7 @@
+@@ -27,6 +28,7 @@
    logic [31:0]      rdata_q;
    logic [31:0]      read_value;
    logic             pack_enable_q;
@@ -109,7 +110,7 @@ diff -ruN a/rtl/pcrf_csr.sv b/rtl/pcrf_csr.sv
    logic [15:0][2:0] offset_q;
    logic [3:0]       conflict_q;
    logic [3:0]       grant_first_q;
-@@ -59,7 +61,7 @@
+@@ -75,7 +77,7 @@
    assign core_ack   = ack_q;
    assign core_rdata = rdata_q;
  
@@ -118,7 +119,7 @@ diff -ruN a/rtl/pcrf_csr.sv b/rtl/pcrf_csr.sv
    always_ff @(posedge clk) begin
      if (reset) begin
        pack_enable_q <= 1'b1;
-@@ -68,6 +70,14 @@
+@@ -84,6 +86,14 @@
      end
    end
  
@@ -133,7 +134,7 @@ diff -ruN a/rtl/pcrf_csr.sv b/rtl/pcrf_csr.sv
    for (genvar w = 0; w < 16; w++) begin : g_warp
      always_ff @(posedge clk) begin
        if (reset) begin
-@@ -80,6 +90,7 @@
+@@ -96,6 +106,7 @@
  
    assign pack_enable = pack_enable_q;
    assign offsets     = offset_q;
@@ -141,7 +142,7 @@ diff -ruN a/rtl/pcrf_csr.sv b/rtl/pcrf_csr.sv
  
    // arbiter pulses
    always_ff @(posedge clk) begin
-@@ -147,6 +158,8 @@
+@@ -163,6 +174,8 @@
            read_value[0] = pack_enable_q;
          end else if (hold_addr[3:0] == 4'h1) begin
            read_value[3:0] = 4'(NUM_COLLECTORS);

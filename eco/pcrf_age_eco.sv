@@ -5,6 +5,7 @@ module pcrf_age_eco #(
   input  logic                                         reset_qn,
   input  logic                                         request_sync_qn,
   input  logic                                         ack_qn,
+  input  logic                                         wake_qn,
   input  logic                                         hold_write_qn,
   input  logic [7:0]                                   hold_addr_qn,
   input  logic [2:0]                                   hold_wdata_qn,
@@ -27,6 +28,7 @@ module pcrf_age_eco #(
   logic              reset;
   logic              request;
   logic              ack;
+  logic              awake;
   logic              hold_write;
   logic [7:0]        hold_addr;
   logic [2:0]        hold_wdata;
@@ -46,13 +48,14 @@ module pcrf_age_eco #(
   assign reset = reset_qn;
   assign request = !request_sync_qn;
   assign ack = !ack_qn;
+  assign awake = !wake_qn & !reset;
   assign hold_write = !hold_write_qn;
   assign hold_addr = ~hold_addr_qn;
   assign hold_wdata = ~hold_wdata_qn;
   assign request_q = ~request_qn;
 
   // age limit register
-  assign access = request & !ack & !reset;
+  assign access = request & !ack & awake;
   assign limit_write = access & hold_write & (hold_addr == 8'h02);
   assign limit_read = access & !hold_write & (hold_addr == 8'h02);
 
@@ -67,7 +70,8 @@ module pcrf_age_eco #(
   // the existing read select gives 0 at this address, so the limit is ored in
   assign rdata_out = rdata_d | ({3{limit_read}} & age_limit_q);
 
-  // age count
+  // age count, counted in every cycle in which one of the request's reads
+  // waits, whether or not another is granted
   always_comb begin
     for (int c = 0; c < N; c++) begin
       waits[c] = 1'b0;
@@ -76,7 +80,7 @@ module pcrf_age_eco #(
       end
       granted[c] = |granted_d[3*c +: 3];
       urgent[c] = !reset && age_limit_q != 3'd0 && waits[c] && !granted[c] && age_q[c] >= age_limit_q - 3'd1;
-      if (!waits[c] || granted[c]) begin
+      if (!waits[c]) begin
         age_next[c] = 3'd0;
       end else if (age_q[c] == 3'd7) begin
         age_next[c] = 3'd7;

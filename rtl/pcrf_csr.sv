@@ -19,6 +19,8 @@ module pcrf_csr #(
 );
 
   logic             request;
+  logic [4:0]       wake_q;
+  logic             awake;
   logic             access;
   logic             write;
   logic             ack_q;
@@ -42,12 +44,26 @@ module pcrf_csr #(
     .sync_out (request)
   );
 
-  assign access = request & !ack_q & !reset;
+  // No access starts, and no acknowledge rises, until 16 clk edges after the
+  // core reset ends. At power-up the control side's request and held access
+  // are random until the control reset has acted, which can be after the
+  // core reset ends; by then it has (interface specification, section
+  // Minimum lengths).
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      wake_q <= '0;
+    end else if (!wake_q[4]) begin
+      wake_q <= wake_q + 5'd1;
+    end
+  end
+
+  assign awake  = wake_q[4] & !reset;
+  assign access = request & !ack_q & awake;
   assign write  = access & hold_write;
 
   // the acknowledge and read data ignore the core reset, so an access in flight completes cleanly
   always_ff @(posedge clk) begin
-    ack_q <= request & (ack_q | !reset);
+    ack_q <= request & (ack_q | awake);
   end
 
   always_ff @(posedge clk) begin
