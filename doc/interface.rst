@@ -253,11 +253,12 @@ at 0x02 and keeps the plain age order above.
 
 Every request held in a collector has an age count ``A`` from 0 to 7. A
 request waits in a cycle when at least one of its reads is waiting in some
-bank in that cycle. At each ``clk`` edge, ``A`` becomes 0 during reset, when
-the request did not wait in the cycle that ends at that edge, or when it was
-granted a read in that cycle (a first or a second grant). Otherwise ``A``
-increases by 1 and stops at 7. A request therefore has ``A`` = 0 in the first
-cycle in which it competes.
+bank in that cycle. At each ``clk`` edge, ``A`` becomes 0 during reset or when
+the request did not wait in the cycle that ends at that edge. Otherwise ``A``
+increases by 1 and stops at 7, whether or not a read of the request was
+granted in that cycle. A request waits in every cycle from the first in which
+it competes until its last read is granted, so ``A`` = ``n`` in its cycle
+``n`` of waiting, counted from 0, up to 7.
 
 A request is urgent in a cycle when ``AGE_LIMIT`` is not 0, the request waits
 in that cycle, it is not granted a read in that cycle, and ``A`` >=
@@ -276,16 +277,29 @@ is urgent in it. A request granted in a cycle then falls behind those that
 waited beside it, so the requests waiting in one bank take turns instead of
 following the plain age order.
 
-With ``AGE_LIMIT`` = L of 2 or more, consider a read of request ``Y`` that is
-not granted in its first L - 1 cycles of waiting. ``Y`` is urgent from the
-next cycle on and moves ahead of every request that is not urgent. Let ``k`` be
-the number of requests that are ahead of ``Y`` at the end of that cycle, are
-urgent in it and wait in the same bank. Each of them falls behind ``Y`` at the
-end of the cycle in which it is granted, so the read is granted at the latest
-L + ``k`` cycles after it first waits. With ``k`` = 0, a request with one read
-has its bundle offered within 6 + L cycles of its acceptance, unless the
-output is stalled, other bundles are offered ahead of it, or a bundle of its
-own warp accepted earlier is still waiting.
+With ``AGE_LIMIT`` = L of 2 or more, let request ``Y`` first wait in cycle
+``t``. From cycle ``t`` + L - 1 on, ``Y`` is urgent in every cycle in which
+it waits and is granted no read, and then moves ahead of every request that
+is not urgent. A request granted a read in such a cycle is not urgent, so it
+falls behind ``Y``. Consider a read of ``Y`` in bank ``b``, and let
+
+* ``j`` be the number of cycles from ``t`` + L - 1 until the read is granted in
+  which ``Y`` is granted another read, and
+* ``k`` be the number of requests waiting in bank ``b`` that are urgent and
+  ahead of ``Y`` at the end of the first cycle in which ``Y`` is urgent, plus
+  the number of times that a request waiting in bank ``b`` and urgent in a
+  later cycle moves from behind ``Y`` to ahead of it at the end of that cycle,
+  before the read is granted.
+
+The read is then granted at the latest L + ``k`` + ``j`` cycles after ``t``.
+``j`` is 0 for a request with one read, and for one whose reads lie in
+several banks and are granted in one cycle or in its first L - 1 cycles of
+waiting. A second or third read in one bank comes at least a cycle after the
+one before it, so ``j`` is at least 1 or 2 for it. A request's bundle is
+offered within 6 + L + ``k`` + ``j`` cycles of its acceptance, ``k`` and ``j``
+being those of its last read, unless the output is stalled, other bundles
+are offered ahead of it, or a bundle of its own warp accepted earlier is
+still waiting.
 
 Note that the first grant of a bank already goes to the oldest waiting
 request, so a request can only be held up by reads of requests ahead of it.
@@ -460,7 +474,9 @@ that samples it high again.
   The register file contents are kept.
 * The control port is not reset by ``rst_n``. An access whose acknowledge had
   already been given is unaffected. An access that had not started in the core
-  waits and is performed after the core reset ends, on the reset values.
+  waits and is performed on the reset values, at edge ``E+18`` at the
+  earliest, since the core performs no access until 16 edges after its reset
+  ends.
 
 Control reset
 ~~~~~~~~~~~~~
@@ -485,7 +501,13 @@ least 3 ``cfg_clk`` edges. Two edges pass the synchroniser and one clears the
 state. Both clocks must run during a reset. At power-up both resets are applied
 together, each for at least its minimum length. The core side of the control
 handshake has no reset and clears itself within three ``clk`` edges after the
-control reset has lowered its request.
+control reset has lowered its request. Until the control reset has acted, the
+request and the access held for the core are undefined, so the core performs
+no access until 16 ``clk`` edges after its own reset ends. At power-up the third
+``cfg_clk`` edge that samples ``cfg_rst_n`` low must therefore come before the
+16th ``clk`` edge after the first one that samples ``rst_n`` high. With both
+resets held for their minimum lengths from power-up, this holds when the
+``cfg_clk`` period is at most six times the ``clk`` period.
 
 Scan
 ----
