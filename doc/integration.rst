@@ -291,11 +291,10 @@ The late change), so it is not yet fit for tape-out.
        The hand-off reads each file alone on the delivered netlist and
        parasitics with the slice's slow model and finds no unconstrained
        endpoint but the first stages of the two reset synchronisers, whose
-       inputs are asynchronous (``logs/``). The shift-mode files are checked
-       with their case analysis on ``scan_en`` lifted, because the checking
-       timer passes no clock edge through a clock gate whose test enable is
-       held at 1; with it held, every gated register reads as unclocked
-       there.
+       inputs are asynchronous (``logs/``). In the shift-mode files the
+       scan enable is held at 1 on the scan flops' select pins, not on the
+       ``scan_en`` port, so that the clocks pass the clock gates and every
+       gated register and macro pin is timed in shift too.
    * - Pin order
      - ``pcrf_top_pins.csv``: every signal pin with its edge, its position
        along that edge from the north or west end, its layer and its place,

@@ -39,14 +39,6 @@ if {[catch {read_sdc $::env(SDC)} message]} {
   exit 1
 }
 
-# This timer passes no edge through a clock gate whose test enable is held
-# at 1, so in shift mode every gated register would read as unclocked. The
-# check therefore lifts the file's case analysis on scan_en there.
-set note ""
-if {$::env(MODE) eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-  set note ", read with scan_en left free"
-}
 set asynchronous {u_rst_sync.stage1$_DFF_P_/D u_cfg_rst_sync.stage1$_DFF_P_/D}
 sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints
@@ -69,5 +61,5 @@ if {[llength $unconstrained] || !$clocks} {
   puts "FAIL $::env(SDC): $clocks clocks, [llength $unconstrained] unconstrained endpoints: [lrange $unconstrained 0 4]"
   exit 1
 }
-puts [format "PASS %s: %d clocks, setup %.1f ps, no unconstrained endpoint but the two reset synchronisers' first stages%s" \
-  $::env(SDC) $clocks [expr {[sta::worst_slack_cmd max] * 1e12}] $note]
+puts [format "PASS %s: %d clocks, setup %.1f ps, no unconstrained endpoint but the two reset synchronisers' first stages" \
+  $::env(SDC) $clocks [expr {[sta::worst_slack_cmd max] * 1e12}]]

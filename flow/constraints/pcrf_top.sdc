@@ -31,11 +31,16 @@ set_clock_uncertainty -hold 8 [all_clocks]
 
 # scan enable
 # scan_en is held low in functional operation and high while the chains
-# shift; it also opens every clock gate.
+# shift; it also opens every clock gate. In shift it is held at the scan
+# flops' select pins, not at the port: the timer passes no clock through an
+# integrated clock gate whose test enable is held at 1, which would leave
+# every gated register and macro pin without a clock. The gates' enables stay
+# free, so their clocks pass and the scan_en paths to them are timed.
 if {$mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
 } elseif {$mode eq "shift"} {
-  set_case_analysis 1 [get_ports scan_en]
+  set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDF*"]
+  set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "name == SE"]
 }
 
 # drive and load
