@@ -159,10 +159,12 @@ foreach inst [$block getInsts] {
 # Each port reads a register's output (QN, the inverse), reads a flop's
 # next state at its D pin, or drives that D pin. A bit of older_* is the
 # OLDER bit, 3 * link + 2, of relation_q.
+# wake_qn, with stride 0, is the top bit of the access wake count.
 set boundary {
   reset_qn        {QN u_rst_sync.stage2 1 0}
   request_sync_qn {QN u_csr.u_request_sync.stage2 1 0}
   ack_qn          {QN u_csr.ack_q 1 0}
+  wake_qn         {QN u_csr.wake_q 0 4}
   hold_write_qn   {QN u_cfg_port.write_q 1 0}
   hold_addr_qn    {QN u_cfg_port.addr_q 1 0}
   hold_wdata_qn   {QN u_cfg_port.wdata_q 1 0}
@@ -188,6 +190,9 @@ dict for {port direction} $port_direction {
   set key $register
   if {$bit ne ""} {
     set key "$register\[[expr {$stride * $bit + $offset}]\]"
+  } elseif {$stride == 0} {
+    # a one-bit port on one bit of a wider register
+    set key "$register\[$offset\]"
   }
   if {![dict exists $registers $key]} {
     error "no flop for register $key (port $port)"
