@@ -49,6 +49,9 @@ Clocks
      - the ``cfg_clk`` side of the control port
 
 The two clocks are asynchronous, and the block crosses between them itself.
+Either clock may run slower than its rated period, at any ratio to the other,
+except that at power-up the ``cfg_clk`` period must be at most six times the
+``clk`` period while both resets are held for their minimum lengths.
 The block balances ``clk`` internally from its pin to every flop, and its
 timing model gives the insertion delay to the port registers, which the
 chip's clock tree must allow for. Inside each slice the SRAM macros are
@@ -90,15 +93,17 @@ The edges at which each port closes and reopens are given in the interface
 specification, section Resets. The surrounding logic must observe the
 following:
 
-* Both clocks run during every reset.
+* Both clocks run during every reset. Outside the resets either clock may
+  stop, and the block resumes where it stopped.
 * Result beats have no ready. With ``A`` the first ``clk`` edge that samples
   ``rst_n`` low and ``E`` the first that samples it high again, beats sampled
   from edge ``A+2`` to edge ``E+1`` are ignored, so a beat that must be written
   is sent outside that window.
 * A control access abandoned by ``cfg_rst_n`` may or may not have performed its
   write, and the job manager repeats it if needed.
-* A control access issued during a core reset waits and is performed after the
-  core reset ends, on the reset values.
+* A control access issued during a core reset waits and is performed on the
+  reset values, at the 17th ``clk`` edge after the core reset ends at the
+  earliest.
 * ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` stay stable while ``cfg_req`` is
   high, and a new access starts only after ``cfg_ack`` is low.
 * ``scan_en`` is held low in functional operation.
@@ -106,9 +111,10 @@ following:
 At power-up the supplies come up first, then both clocks run, and both resets
 are held low for at least their minimum lengths counted in edges of the running
 clocks. They may be released in either order. The core side of the control
-handshake has no reset of its own and comes to rest during the control reset,
-which the minimum ``cfg_rst_n`` covers (interface specification, section Resets,
-Minimum lengths).
+handshake has no reset of its own and comes to rest during the control reset.
+The core performs no control access until 16 ``clk`` edges after its reset
+ends, which covers the control reset when the ``cfg_clk`` period is at most six
+times the ``clk`` period (interface specification, section Minimum lengths).
 
 Port timing
 -----------

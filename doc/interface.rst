@@ -35,7 +35,7 @@ its clock.
    * - ``clk``
      - in
      - 1
-     - Core clock, 952 ps.
+     - Core clock, 870 ps (952 ps in releases 1.0 and 1.1).
    * - ``rst_n``
      - in
      - 1
@@ -188,8 +188,8 @@ a request accepted at edge ``R`` is offered from edge ``R+6``, a latency of 6
 cycles. Bank conflicts, back-pressure and older requests make it later. A
 request whose mask is empty reads nothing and can be offered earlier.
 
-``req_ready`` falls when the request queue (two entries) would overflow, and when
-the core reset is active.
+``req_ready`` is low after an edge exactly when two accepted requests are then
+without a collector, and while the core reset is active.
 
 Result beats
 ~~~~~~~~~~~~
@@ -238,10 +238,13 @@ the oldest being the one accepted first. In each cycle and for each bank:
   one of another warp.
 
 A request accepted at edge ``R`` first competes for reads in the cycle after
-edge ``R+1``. A read granted in the cycle after edge ``k`` is sampled by the
+edge ``R+1`` or, when every collector is held, in the cycle after the edge at
+which it takes a released collector, in acceptance order. A read granted in the cycle after edge ``k`` is sampled by the
 macros at edge ``k+1``, and its request's bundle can be offered from edge
 ``k+5`` at the earliest, and exactly then when the output is free. A request
-leaves the age order at the edge before its bundle is first offered.
+leaves the age order, and frees its collector, at the edge at which its bundle
+enters the output stage, which holds two bundles. With the output free, this
+is the edge before the bundle is first offered.
 
 Age priority
 ~~~~~~~~~~~~
@@ -331,11 +334,12 @@ beat's sampling edge.
        offset taken at ``R``) held at some edge from ``R`` to the edge at which
        the bundle is first offered. It never returns a value older than ``R`` or a mixture
        within one lane pair.
-   * - Result beat after the bundle is first offered
+   * - Result beat sampled at or after the edge at which the bundle is first
+       offered
      - Not seen by that bundle.
    * - Two sources of one request name the same register
-     - Both operands return the same value in every lane pair. The register is
-       read once.
+     - Both operands return the same value in every lane pair with an active
+       lane. The register is read once.
    * - Request with an empty mask
      - Accepted, and its bundle is offered with ``bnd_mask`` 0 and unspecified
        operands, in its warp's order.
@@ -382,8 +386,9 @@ The control port is a four-phase handshake on ``cfg_clk``:
 #. The block lowers ``cfg_ack``. A new access may start only after ``cfg_ack``
    is low.
 
-``cfg_rdata`` holds its last value while ``cfg_ack`` is low, except across a
-control reset, after which it is undefined until the next read. The round trip
+``cfg_rdata`` holds its last value while ``cfg_ack`` is low and while it is high
+after a write, except across a control reset, after which it is undefined until
+the next read. The round trip
 takes two synchronisers each way, about 4 ``cfg_clk`` cycles plus 6 ``clk``
 cycles.
 
@@ -442,9 +447,14 @@ Addresses not listed read 0 and ignore writes. Bits not listed read 0.
      - 0x0
      - Counts second grants. Wraps at 2^32. A write clears it.
 
-Addresses 0x03 to 0x0F are kept free for later control registers. A counter
-read returns every event up to two ``clk`` cycles before the read is performed
-in the core, and may include later ones.
+Addresses 0x03 to 0x0F are kept free for later control registers. The core
+performs an access at a ``clk`` edge after the ``cfg_clk`` edge that samples
+``cfg_req`` high and more than two ``cfg_clk`` cycles before ``cfg_ack`` rises.
+A read takes its value and a write takes effect at that edge. A counter read
+returns every event of the cycles that end at least two ``clk`` cycles before
+that edge, and may include later ones. A counter write removes the events of
+the cycles that end at least one ``clk`` cycle before that edge, and every later
+event is counted.
 
 Resets
 ------
