@@ -258,7 +258,7 @@ diff -ruN a/model/pcrf_model.sv b/model/pcrf_model.sv
 diff -ruN a/tb/pcrf_tb.sv b/tb/pcrf_tb.sv
 --- a/tb/pcrf_tb.sv
 +++ b/tb/pcrf_tb.sv
-@@ -784,12 +784,21 @@
+@@ -767,12 +767,21 @@
      for (int w = 0; w < NUM_WARPS; w++) control_write(ADDR_OFFSET + 8'(w), stimulus.word());
    endtask
  
@@ -280,7 +280,7 @@ diff -ruN a/tb/pcrf_tb.sv b/tb/pcrf_tb.sv
      if (accepted_count != transfers + model.dropped + held_dropped)
        fail($sformatf("%0d requests accepted, %0d bundles taken and %0d dropped by resets", accepted_count, transfers,
                       model.dropped + held_dropped));
-@@ -1180,6 +1189,7 @@
+@@ -1163,6 +1172,7 @@
      // reset values of every address
      for (int a = 0; a < 256; a++) control_read(8'(a), value);
      expect_read(ADDR_CTRL, 1, "CTRL after reset");
@@ -288,7 +288,7 @@ diff -ruN a/tb/pcrf_tb.sv b/tb/pcrf_tb.sv
  
      // read and write
      for (int w = 0; w < NUM_WARPS; w++) control_write(ADDR_OFFSET + 8'(w), stimulus.word());
-@@ -1190,11 +1200,18 @@
+@@ -1173,11 +1183,18 @@
      expect_read(ADDR_CTRL, 1, "CTRL written with bit 0 set");
      control_write(ADDR_CONFIG, ~collectors);
      expect_read(ADDR_CONFIG, collectors, "CONFIG after a write");
@@ -308,7 +308,7 @@ diff -ruN a/tb/pcrf_tb.sv b/tb/pcrf_tb.sv
            (address >= ADDR_CONFLICT && address <= ADDR_PACKED)) continue;
        control_write(address, stimulus.word() | 32'h1);
      end
-@@ -1233,10 +1250,13 @@
+@@ -1216,10 +1233,13 @@
        control_write(ADDR_GRANTS, 0);
        control_read(ADDR_GRANTS, value);
        control_write(ADDR_CONFLICT + 8'(i % 4), 0);
@@ -322,7 +322,7 @@ diff -ruN a/tb/pcrf_tb.sv b/tb/pcrf_tb.sv
  
      // PACK_EN off stops PACKED
      control_write(ADDR_CTRL, 0);
-@@ -1272,6 +1292,7 @@
+@@ -1255,6 +1275,7 @@
    bit arbitration_pack;
    int arbitration_cases;
    int arbitration_skipped;
@@ -330,7 +330,7 @@ diff -ruN a/tb/pcrf_tb.sv b/tb/pcrf_tb.sv
  
    // one lane of every pair stored in a listed slice, alternating between the even and the odd lane
    function automatic bit [15:0] slice_lanes(bit [3:0] warp, bit [7:0] slices, int phase);
-@@ -1334,12 +1355,13 @@
+@@ -1317,12 +1338,13 @@
  
      // a case that may find every collector taken is kept out of the batches
      drain();
@@ -345,7 +345,7 @@ diff -ruN a/tb/pcrf_tb.sv b/tb/pcrf_tb.sv
      planned = arbitration_fits(plan);
      if (!planned) begin
        arbitration_flush();
-@@ -1359,7 +1381,7 @@
+@@ -1342,7 +1364,7 @@
        timing.add(items[i].accepted, items[i].warp, items[i].source[0], items[i].source[1], items[i].source[2], items[i].mask,
                   items[i].record.offset[0]);
      end
@@ -354,7 +354,7 @@ diff -ruN a/tb/pcrf_tb.sv b/tb/pcrf_tb.sv
      if (!planned || !arbitration_fits(timing)) begin
        arbitration_skipped += 1 + (planned ? batch_count : 0);
        arbitration_flush(1);
-@@ -1391,6 +1413,27 @@
+@@ -1374,6 +1396,27 @@
                       hold > 0 ? $sformatf(" with bnd_ready low until edge %0d", ready_edge) : "", report));
      end
  
@@ -382,7 +382,7 @@ diff -ruN a/tb/pcrf_tb.sv b/tb/pcrf_tb.sv
      for (int b = 0; b < 4; b++) batch_expected[b] += timing.conflict[b];
      batch_expected[4] += timing.grants;
      batch_expected[5] += timing.second_grants;
-@@ -1608,6 +1651,265 @@
+@@ -1591,6 +1634,265 @@
      pass();
    endtask
  
@@ -648,12 +648,54 @@ diff -ruN a/tb/pcrf_tb.sv b/tb/pcrf_tb.sv
    // resets
  
    bit background;
-@@ -1807,6 +2109,8 @@
-       "csr": run_csr();
+@@ -1807,6 +2109,7 @@
+     force dut.u_csr.ack_q = power_forced ? 1'b0 : power_draw[20];
+     force dut.u_csr.pack_enable_q = power_draw[21];
+     force dut.u_csr.offset_q = power_offsets[47:0];
++    force dut.u_csr.age_limit_q = power_draw[24:22];
+     release dut.u_rst_sync.stage1;
+     release dut.u_rst_sync.stage2;
+     release dut.u_cfg_rst_sync.stage1;
+@@ -1824,6 +2127,7 @@
+     release dut.u_csr.ack_q;
+     release dut.u_csr.pack_enable_q;
+     release dut.u_csr.offset_q;
++    release dut.u_csr.age_limit_q;
+   endfunction
+ 
+   // a write that leaves a register off its reset value
+@@ -1880,7 +2184,7 @@
+     while (cycle < reset_to + 3 || cfg_cycle < cfg_reset_to + 3) @(posedge clk);
+     expect_read(ADDR_CTRL, 1, what);
+     expect_read(ADDR_CONFIG, pcrf_pkg::NUM_COLLECTORS, what);
+-    expect_read(8'h02, 0, what);
++    expect_read(ADDR_AGE_LIMIT, AGE_LIMIT_RESET, what);
+     for (int w = 0; w < NUM_WARPS; w++) expect_read(ADDR_OFFSET + 8'(w), 0, what);
+     for (int b = 0; b < 4; b++) expect_read(ADDR_CONFLICT + 8'(b), 0, what);
+     expect_read(ADDR_GRANTS, 0, what);
+@@ -1933,6 +2237,8 @@
        "resets": run_resets();
        "arbitration": run_arbitration();
+       "powerup": run_powerup();
 +      "age": run_age();
 +      "age_frozen": run_age_frozen();
        default: fail($sformatf("unknown test %s", test));
      endcase
    end
+diff -ruN a/tb/xcheck_tb.sv b/tb/xcheck_tb.sv
+--- a/tb/xcheck_tb.sv
++++ b/tb/xcheck_tb.sv
+@@ -266,12 +266,11 @@
+     return 8'h20 + 8'(n - 19);
+   endfunction
+ 
+-  // 0x02 reads 0 on the block as frozen
+   function automatic bit [31:0] reset_value(bit [7:0] address);
+     case (address)
+       8'h00: return 1;
+       8'h01: return pcrf_pkg::NUM_COLLECTORS;
+-      8'h02: return 0;
++      8'h02: return 4;
+       default: return 0;
+     endcase
+   endfunction

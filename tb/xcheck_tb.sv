@@ -16,6 +16,7 @@ module xcheck_tb;
   end
 
   pcrf_top dut (.*);
+  xcheck_powerup powerup ();
 
   int edge_number = 0;
   int cfg_edge = 0;
@@ -180,8 +181,137 @@ module xcheck_tb;
     wait (edge_number == 760);
     $display("edges %0d, requests %0d, bundles %0d, control accesses %0d", edge_number, accepted, taken, accesses);
     if (accepted < 50 || taken < 50 || accesses < 15) flag("too little traffic to judge");
+    if (!powerup.done) flag($sformatf("power-up: %0d of %0d registers read", powerup.reads, powerup.ADDRESSES));
+    failures += powerup.failures;
     if (failures == 0) $display("XCHECK PASS");
     $finish;
+  end
+
+endmodule
+
+// A second block powered up with both resets at their minimum lengths, the core reset released first, and
+// every register read before any write.
+module xcheck_powerup;
+
+  localparam real HALF_NS = 0.435;
+  localparam real CFG_HALF_NS = 2.0;
+  localparam real CFG_PHASE_NS = 2.701;
+  localparam int ADDRESSES = 25;
+  localparam int ACK_LIMIT = 100;
+
+  `include "pcrf_top_ports.svh"
+
+  pcrf_top dut (.*);
+
+  int edge_number = 0;
+  int cfg_edge = 0;
+  int reads = 0;
+  int failures = 0;
+  bit done = 0;
+
+  function automatic void flag(string what);
+    failures++;
+    if (failures <= 10) $display("XCHECK FAIL power-up, edge %0d (cfg edge %0d): %s", edge_number, cfg_edge, what);
+  endfunction
+
+  // clocks and resets from time 0
+  initial begin
+    clk = 1'b0;
+    rst_n = 1'b0;
+    forever begin
+      #(HALF_NS);
+      clk = 1;
+      edge_number++;
+      #(HALF_NS);
+      clk = 0;
+      if (edge_number == 3) rst_n = 1'b1;
+    end
+  end
+
+  initial begin
+    cfg_clk = 1'b0;
+    cfg_rst_n = 1'b0;
+    #(CFG_PHASE_NS - CFG_HALF_NS);
+    forever begin
+      #(CFG_HALF_NS);
+      cfg_clk = 1;
+      cfg_edge++;
+      #(CFG_HALF_NS);
+      cfg_clk = 0;
+      if (cfg_edge == 3) cfg_rst_n = 1'b1;
+    end
+  end
+
+  // the core side idle
+  initial begin
+    scan_en = 1'b0;
+    scan_in = '0;
+    req_valid = 1'b0;
+    res_valid = 1'b0;
+    bnd_ready = 1'b1;
+    {req_warp, req_src0, req_src1, req_src2, req_mask, req_tag} = '0;
+    {res_data, res_mask, res_warp, res_reg} = '0;
+  end
+
+  // An unknown write strobe in the core writes nothing in simulation, where an if on an unknown condition takes
+  // its else branch, so the registers would still read their reset values; the strobe itself is flagged.
+  always @(posedge clk)
+    if (edge_number >= 6 && !done && $isunknown({dut.u_csr.access, dut.u_csr.write}))
+      flag($sformatf("the core's access %b, write %b at edge %0d, after the core reset", dut.u_csr.access, dut.u_csr.write,
+                     edge_number));
+
+  function automatic bit [7:0] address_of(int n);
+    if (n < 3) return 8'(n);
+    if (n < 19) return 8'h10 + 8'(n - 3);
+    return 8'h20 + 8'(n - 19);
+  endfunction
+
+  // 0x02 reads 0 on the block as frozen
+  function automatic bit [31:0] reset_value(bit [7:0] address);
+    case (address)
+      8'h00: return 1;
+      8'h01: return pcrf_pkg::NUM_COLLECTORS;
+      8'h02: return 0;
+      default: return 0;
+    endcase
+  endfunction
+
+  // reads, the first at edge E+2 of the control reset
+  initial begin
+    cfg_req = 1'b0;
+    cfg_write = 1'b0;
+    cfg_addr = '0;
+    cfg_wdata = '0;
+    wait (cfg_edge == 5);
+    for (int n = 0; n < ADDRESSES; n++) begin
+      bit [7:0] address;
+      int waited;
+      address = address_of(n);
+      waited = 0;
+      @(negedge cfg_clk);
+      cfg_addr = address;
+      cfg_req = 1'b1;
+      while (cfg_ack !== 1'b1 && waited < ACK_LIMIT) begin
+        if ($isunknown(cfg_ack)) flag($sformatf("cfg_ack unknown during the read of %h", address));
+        @(negedge cfg_clk);
+        waited++;
+      end
+      if (cfg_ack !== 1'b1) begin
+        flag($sformatf("no acknowledge of the read of %h", address));
+        break;
+      end
+      if ($isunknown(cfg_rdata)) flag($sformatf("address %h reads %h, unknown", address, cfg_rdata));
+      else if (cfg_rdata !== reset_value(address))
+        flag($sformatf("address %h reads %h, the reset value is %h", address, cfg_rdata, reset_value(address)));
+      reads++;
+      cfg_req = 1'b0;
+      while (cfg_ack !== 1'b0 && waited < ACK_LIMIT) begin
+        @(negedge cfg_clk);
+        waited++;
+      end
+    end
+    $display("XCHECK power-up: %0d registers read by edge %0d, %0d wrong or unknown", reads, edge_number, failures);
+    done = reads == ADDRESSES;
   end
 
 endmodule
