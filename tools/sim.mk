@@ -12,7 +12,7 @@ BENCH_SEED ?= 1
 BENCH_THREADS ?= 4
 
 # run names, random-N being +test=random +seed=N
-BENCH_RUNS := converged workload latency random-1 random-2 hazards csr resets arbitration
+BENCH_RUNS := converged workload latency random-1 random-2 hazards csr resets arbitration powerup
 
 bench_plusargs = $(if $(filter random-%,$(1)),+test=random +seed=$(patsubst random-%,%,$(1)),+test=$(1)) +period_ns=$(BENCH_PERIOD)
 
