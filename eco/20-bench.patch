@@ -103,7 +103,7 @@ diff -ruN a/model/pcrf_model.sv b/model/pcrf_model.sv
            else offset_may[busy_addr - ADDR_OFFSET] = 8'h01 << rdata[2:0];
          end
          return 1;
-@@ -571,18 +593,22 @@
+@@ -571,18 +593,29 @@
  
    endclass
  
@@ -121,13 +121,20 @@ diff -ruN a/model/pcrf_model.sv b/model/pcrf_model.sv
      longint ready [$];
      longint offered [$];
      longint transfer [$];
-+    // urgent requests ahead in a shared bank at the end of the first urgent cycle, -1 if never urgent
-+    int urgent_peers [$];
 +    int order [$];
++    // every read with its grant cycle and the k and j of the bound of the section Age priority
++    int read_request [$];
++    int read_bank [$];
++    longint read_grant [$];
++    int read_k [$];
++    int read_j [$];
++    // k and j of each request's last read
++    int last_k [$];
++    int last_j [$];
      longint grants;
      longint second_grants;
      longint conflict [4];
-@@ -601,11 +627,13 @@
+@@ -601,11 +634,14 @@
        accepted.push_back(edge_number);
        warp.push_back(request_warp);
        pending.push_back(reads);
@@ -137,11 +144,12 @@ diff -ruN a/model/pcrf_model.sv b/model/pcrf_model.sv
        ready.push_back(-1);
        offered.push_back(-1);
        transfer.push_back(-1);
-+      urgent_peers.push_back(-1);
++      last_k.push_back(0);
++      last_j.push_back(0);
      endfunction
  
      function int size();
-@@ -616,26 +644,53 @@
+@@ -616,38 +652,81 @@
        return int'(pending[i][0]) + int'(pending[i][1]) + int'(pending[i][2]) + int'(pending[i][3]);
      endfunction
  
@@ -159,12 +167,20 @@ diff -ruN a/model/pcrf_model.sv b/model/pcrf_model.sv
 +      bit [3:0] waiting_banks [] = new[count];
 +      bit urgent [] = new[count];
 +      bit granted [] = new[count];
++      longint first_urgent [] = new[count];
++      int late_grants [] = new[count];
++      int passes [][4] = new[count];
        longint k;
        longint free_from;
        grants = 0;
        second_grants = 0;
        foreach (conflict[b]) conflict[b] = 0;
 +      order.delete();
++      read_request.delete();
++      read_bank.delete();
++      read_grant.delete();
++      read_k.delete();
++      read_j.delete();
        if (count == 0) return;
  
        // a request competes from the cycle after the edge that follows its acceptance
@@ -172,7 +188,11 @@ diff -ruN a/model/pcrf_model.sv b/model/pcrf_model.sv
 +      for (int i = 0; i < count; i++) begin
 +        remaining += left(i);
 +        age[i] = 0;
-+        urgent_peers[i] = -1;
++        first_urgent[i] = -1;
++        late_grants[i] = 0;
++        passes[i] = '{0, 0, 0, 0};
++        last_k[i] = 0;
++        last_j[i] = 0;
 +      end
        k = accepted[0] + 1;
        while (remaining > 0) begin
@@ -199,21 +219,23 @@ diff -ruN a/model/pcrf_model.sv b/model/pcrf_model.sv
              if (accepted[i] + 1 > k || pending[i][b] == 0) continue;
              if (first < 0) first = i;
              else if (second < 0 && pack_enable && (slices[i] & slices[first]) == 0) second = i;
-@@ -643,11 +698,13 @@
+           end
            if (first < 0) continue;
            pending[first][b] = pending[first][b] - 4'd1;
++          note_read(first, b, k, passes[first][b], late_grants[first]);
            last_grant[first] = k;
 +          granted[first] = 1;
            grants++;
            remaining--;
            if (second >= 0) begin
              pending[second][b] = pending[second][b] - 4'd1;
++            note_read(second, b, k, passes[second][b], late_grants[second]);
              last_grant[second] = k;
 +            granted[second] = 1;
              grants++;
              second_grants++;
              remaining--;
-@@ -655,19 +712,38 @@
+@@ -655,19 +734,51 @@
            for (int i = 0; i < count; i++) if (accepted[i] + 1 <= k && pending[i][b] != 0) still = 1;
            if (still) conflict[b]++;
          end
@@ -222,15 +244,28 @@ diff -ruN a/model/pcrf_model.sv b/model/pcrf_model.sv
 +        foreach (order[n]) begin
 +          int i = order[n];
 +          urgent[i] = limit != 0 && waits[i] && !granted[i] && age[i] >= limit - 1;
-+          if (urgent[i] && urgent_peers[i] < 0) begin
-+            urgent_peers[i] = 0;
++        end
++
++        // k: urgent requests of a bank ahead at the end of the first urgent cycle, then each one that passes
++        foreach (order[n]) begin
++          int i = order[n];
++          if (urgent[i] && first_urgent[i] < 0) begin
++            first_urgent[i] = k;
 +            for (int m = 0; m < n; m++)
-+              if (urgent[order[m]] && (waiting_banks[order[m]] & waiting_banks[i]) != 0) urgent_peers[i]++;
++              if (urgent[order[m]])
++                for (int b = 0; b < 4; b++) if (waiting_banks[i][b] && waiting_banks[order[m]][b]) passes[i][b]++;
++          end else if (first_urgent[i] >= 0 && !urgent[i]) begin
++            for (int m = n + 1; m < order.size(); m++)
++              if (urgent[order[m]])
++                for (int b = 0; b < 4; b++) if (pending[i][b] != 0 && waiting_banks[order[m]][b]) passes[i][b]++;
 +          end
 +        end
 +
-+        // age counts and the reordering at the edge that ends cycle k
-+        for (int i = 0; i < count; i++) age[i] = !waits[i] || granted[i] ? 0 : age[i] < AGE_MAX ? age[i] + 1 : AGE_MAX;
++        // j: cycles from t + L - 1 on in which the request is granted a read
++        for (int i = 0; i < count; i++) if (granted[i] && k >= accepted[i] + age_limit) late_grants[i]++;
++
++        // the age count restarts only in a cycle without a waiting read
++        for (int i = 0; i < count; i++) age[i] = !waits[i] ? 0 : age[i] < AGE_MAX ? age[i] + 1 : AGE_MAX;
 +        foreach (order[n]) if (urgent[order[n]]) moved.push_back(order[n]); else kept.push_back(order[n]);
 +        order = {moved, kept};
          k++;
@@ -255,6 +290,25 @@ diff -ruN a/model/pcrf_model.sv b/model/pcrf_model.sv
              for (int j = 0; j < i; j++) if (offered[j] < 0 && warp[j] == warp[i]) behind = 1;
              if (!behind) chosen = i;
            end
+@@ -679,6 +790,18 @@
+       end
+     endfunction
+ 
++    local function void note_read(int i, int bank, longint cycle, int k, int j);
++      read_request.push_back(i);
++      read_bank.push_back(bank);
++      read_grant.push_back(cycle);
++      read_k.push_back(k);
++      read_j.push_back(j);
++      if (cycle > last_grant[i] || k + j > last_k[i] + last_j[i]) begin
++        last_k[i] = k;
++        last_j[i] = j;
++      end
++    endfunction
++
+     // collectors still held when request i enters, a bundle giving up its collector the cycle before its offer,
+     // as min(1, NUM_COLLECTORS/4) bundles per cycle at a latency of 6 requires
+     function int held(int i);
 diff -ruN a/tb/pcrf_tb.sv b/tb/pcrf_tb.sv
 --- a/tb/pcrf_tb.sv
 +++ b/tb/pcrf_tb.sv
@@ -354,44 +408,63 @@ diff -ruN a/tb/pcrf_tb.sv b/tb/pcrf_tb.sv
      if (!planned || !arbitration_fits(timing)) begin
        arbitration_skipped += 1 + (planned ? batch_count : 0);
        arbitration_flush(1);
-@@ -1374,6 +1396,27 @@
+@@ -1374,6 +1396,8 @@
                       hold > 0 ? $sformatf(" with bnd_ready low until edge %0d", ready_edge) : "", report));
      end
  
-+    // A request with one read is granted within L + k cycles of its first wait, k counting from its first urgent
-+    // cycle. With k 0 and the output never stalled it is offered within 6 + L edges unless a bundle of its warp
-+    // accepted earlier still waits.
-+    if (model.age_limit_value() >= 2)
-+      foreach (items[i]) begin
-+        int limit = model.age_limit_value();
-+        int peers = timing.urgent_peers[i] < 0 ? 0 : timing.urgent_peers[i];
-+        longint bound = timing.accepted[i] + 1 + limit + peers;
-+        bit own_waiting = 0;
-+        if (timing.read_count[i] != 1) continue;
-+        bound_checks++;
-+        if (timing.last_grant[i] > bound)
-+          miss($sformatf("%s: request %0d (w%0d, accepted %0d) granted in cycle %0d, after %0d with age limit %0d and k %0d",
-+                         name, i, items[i].warp, items[i].accepted, timing.last_grant[i], bound, limit, peers));
-+        for (int j = 0; j < i; j++) if (items[j].warp == items[i].warp && timing.offered[j] >= timing.ready[i]) own_waiting = 1;
-+        if (hold == 0 && timing.urgent_peers[i] == 0 && !own_waiting && items[i].record.offered - items[i].accepted > 6 + limit)
-+          miss($sformatf({"%s: request %0d (w%0d, accepted %0d) offered %0d edges after acceptance with k 0, the bound is %0d ",
-+                          "(granted in cycle %0d, landed at edge %0d)"}, name, i, items[i].warp, items[i].accepted, items[i].record.offered - items[i].accepted, 6 + limit,
-+                         timing.last_grant[i], timing.ready[i]));
-+      end
++    age_bounds(name, items, timing, hold);
 +
      for (int b = 0; b < 4; b++) batch_expected[b] += timing.conflict[b];
      batch_expected[4] += timing.grants;
      batch_expected[5] += timing.second_grants;
-@@ -1591,6 +1634,265 @@
-     pass();
-   endtask
+@@ -1587,10 +1611,428 @@
+     arbitration_flush();
  
+     $display("arbitration cases %0d, %0d without exact timing", arbitration_cases, arbitration_skipped);
++    $display("reads held to the age bound %0d, bundles %0d", bound_checks, bundle_checks);
++    if (arbitration_skipped * 4 > arbitration_cases) fail("bench: fewer than three quarters of the arbitration cases were exact");
++    pass();
++  endtask
++
 +  // age priority
 +
 +  localparam int AGE_OLDER = 4;
++  localparam int DIRECTED_WARPS [3] = '{2, 3, 9};
 +
 +  string age_rows [$];
 +  longint age_margin = 1000;
++  int bundle_checks;
++
++  // Every read is granted by cycle t + L + k + j, t being the request's first cycle of waiting, and its bundle is
++  // offered within 6 + L + k + j edges of acceptance, k and j of its last read. Bundles held back by others ahead
++  // or by an earlier one of its warp, which the grant order counts as queued, add to it; after back-pressure
++  // only the grants are held to the bound.
++  function automatic void age_bounds(string name, request_item items [$], pcrf_timing timing, int hold);
++    int limit = model.age_limit_value();
++    if (limit < 2) return;
++    for (int r = 0; r < timing.read_request.size(); r++) begin
++      int i = timing.read_request[r];
++      longint bound = timing.accepted[i] + 1 + limit + timing.read_k[r] + timing.read_j[r];
++      bound_checks++;
++      if (bound - timing.read_grant[r] < age_margin) age_margin = bound - timing.read_grant[r];
++      if (timing.read_grant[r] > bound)
++        miss($sformatf("%s: request %0d (w%0d, accepted %0d), read in bank %0d granted in cycle %0d, after t + L + k + j = %0d + %0d + %0d + %0d",
++                       name, i, items[i].warp, items[i].accepted, timing.read_bank[r], timing.read_grant[r], timing.accepted[i] + 1,
++                       limit, timing.read_k[r], timing.read_j[r]));
++    end
++    if (hold > 0) return;
++    foreach (items[i]) begin
++      longint queued = timing.offered[i] - timing.ready[i];
++      longint bound = items[i].accepted + 6 + limit + timing.last_k[i] + timing.last_j[i] + queued;
++      if (timing.read_count[i] == 0) continue;
++      bundle_checks++;
++      if (bound - items[i].record.offered < age_margin) age_margin = bound - items[i].record.offered;
++      if (items[i].record.offered > bound)
++        miss($sformatf("%s: request %0d (w%0d, accepted %0d) offered at edge %0d, after 6 + L + k + j = 6 + %0d + %0d + %0d edges and %0d queued",
++                       name, i, items[i].warp, items[i].accepted, items[i].record.offered, limit, timing.last_k[i], timing.last_j[i],
++                       queued));
++    end
++  endfunction
 +
 +  // requests reading three registers of one bank, a diverged one reading it once, then converged ones
 +  function automatic void age_items(int bank, int older, ref request_item items [$], ref int at [$]);
@@ -416,8 +489,9 @@ diff -ruN a/tb/pcrf_tb.sv b/tb/pcrf_tb.sv
 +  endfunction
 +
 +  // The read of the diverged request Y is granted within L + k cycles of its first wait, k being the urgent
-+  // requests ahead of it in its bank at the end of its first urgent cycle. Its bundle follows 5 edges after the
-+  // grant unless the output holds other bundles, which the model counts as queued.
++  // requests ahead of it in its bank at the end of its first urgent cycle and those passing it later, j 0 for its
++  // one read. Its bundle follows 5 edges after the grant unless the output holds other bundles, which the model
++  // counts as queued.
 +  task automatic age_case(int limit, int older);
 +    int bank = (limit + older) % 4;
 +    int skipped = arbitration_skipped;
@@ -432,7 +506,6 @@ diff -ruN a/tb/pcrf_tb.sv b/tb/pcrf_tb.sv
 +    int peers;
 +    bit own_waiting = 0;
 +    string bound = "-";
-+    string shown;
 +    string name = $sformatf("age limit %0d, %0d older", limit, older);
 +
 +    age_items(bank, older, items, at);
@@ -447,8 +520,7 @@ diff -ruN a/tb/pcrf_tb.sv b/tb/pcrf_tb.sv
 +    latency = subject.record.offered - subject.accepted;
 +    plain_latency = plain.offered[older] - subject.accepted;
 +    queued = timing.offered[older] - timing.ready[older];
-+    peers = timing.urgent_peers[older] < 0 ? 0 : timing.urgent_peers[older];
-+    shown = timing.urgent_peers[older] < 0 ? "-" : $sformatf("%0d", peers);
++    peers = timing.last_k[older] + timing.last_j[older];
 +    for (int j = 0; j < older; j++) if (items[j].warp == subject.warp && timing.offered[j] >= timing.ready[older]) own_waiting = 1;
 +
 +    if (limit == 0 && latency != plain_latency)
@@ -457,14 +529,15 @@ diff -ruN a/tb/pcrf_tb.sv b/tb/pcrf_tb.sv
 +    if (limit >= 2) begin
 +      bound = $sformatf("%0d", 6 + limit + peers);
 +      if (latency > 6 + limit + peers + queued)
-+        miss($sformatf("%s: diverged request offered %0d edges after acceptance, %0d queued, the bound L + k gives %0d", name,
-+                       latency, queued, 6 + limit + peers));
-+      if (timing.urgent_peers[older] == 0 && !own_waiting && latency > 6 + limit)
++        miss($sformatf("%s: diverged request offered %0d edges after acceptance, %0d queued, the bound 6 + L + k + j gives %0d",
++                       name, latency, queued, 6 + limit + peers));
++      if (peers == 0 && !own_waiting && latency > 6 + limit)
 +        miss($sformatf("%s: diverged request offered %0d edges after acceptance with k 0, the bound is %0d", name, latency,
 +                       6 + limit));
 +    end
 +    if (limit >= 2 && 6 + limit + peers + queued - latency < age_margin) age_margin = 6 + limit + peers + queued - latency;
-+    age_rows.push_back($sformatf("AGE %5d %5d %7d %5d %2s %5s %6d", limit, older, latency, plain_latency, shown, bound, queued));
++    age_rows.push_back($sformatf("AGE %5d %5d %7d %5d %2d %2d %5s %6d", limit, older, latency, plain_latency, timing.last_k[older],
++                                 timing.last_j[older], bound, queued));
 +  endtask
 +
 +  // The limit is written while a case runs. The write takes effect at some edge from the start of the access
@@ -518,6 +591,123 @@ diff -ruN a/tb/pcrf_tb.sv b/tb/pcrf_tb.sv
 +    if (agree.size() == 0) fail($sformatf("%s: no switch edge from %0d to %0d gives the offer edges and counters", name, first, last));
 +  endtask
 +
++  // grants of each tag as 4 * cycle + bank, a grant in the cycle after edge e counting as cycle e
++  bit grant_logging = 0;
++  longint grant_log [int][$];
++
++  always @(posedge clk)
++    if (grant_logging)
++      for (int c = 0; c < pcrf_pkg::NUM_COLLECTORS; c++)
++        for (int b = 0; b < 4; b++)
++          if (dut.grant[pcrf_pkg::NUM_COLLECTORS * b + c] === 1'b1)
++            grant_log[int'(dut.u_collectors.tag_q[c])].push_back(4 * (cycle - 1) + b);
++
++  // Four requests hold bank 0 with three reads each, two of each warp in disjoint slices, then Y of warp 9 reads
++  // r28 of bank 0, second_source and r2 of bank 2. Y's grants, taken from the block, and every offer edge must
++  // follow the grant order of the section Age priority, and Y must keep to its bound. grant_after and offer_after,
++  // when not negative, are the edges that the specification gives for Y's bank 0 grant and its offer.
++  task automatic age_directed(string name, int limit, bit [4:0] second_source, int grant_after, int offer_after);
++    request_item items [$];
++    pcrf_timing timing;
++    longint base;
++    longint subject;
++    longint seen [$];
++    longint expected [$];
++    longint first_bank0 = -1;
++    longint queued;
++    longint bound;
++    string listed = "";
++
++    arbitration_flush();
++    drain();
++    foreach (DIRECTED_WARPS[n]) control_write(ADDR_OFFSET + 8'(DIRECTED_WARPS[n]), 0);
++    control_write(ADDR_CTRL, 1);
++    control_write(ADDR_AGE_LIMIT, limit);
++    items.push_back(make(4'd2, 5'd0, 5'd4, 5'd8, 16'h00ff));
++    items.push_back(make(4'd3, 5'd0, 5'd4, 5'd8, 16'hff00));
++    items.push_back(make(4'd2, 5'd12, 5'd16, 5'd20, 16'h00ff));
++    items.push_back(make(4'd3, 5'd12, 5'd16, 5'd20, 16'hff00));
++    items.push_back(make(4'd9, 5'd28, second_source, 5'd2, 16'h0ff0));
++
++    base = cycle + 4;
++    ready_from = 0;
++    ready_mode = READY_FROM;
++    grant_log.delete();
++    grant_logging = 1;
++    foreach (items[i]) send(items[i], base + i);
++    foreach (items[i]) wait_offered(items[i]);
++    drain();
++    grant_logging = 0;
++    foreach (items[i])
++      if (items[i].accepted != items[0].accepted + i) fail($sformatf("bench: %s request %0d accepted at edge %0d", name, i, items[i].accepted));
++
++    timing = age_timing(items);
++    timing.predict(1, 0, limit);
++    if (!arbitration_fits(timing)) fail($sformatf("bench: %s has no exact timing", name));
++    subject = items[4].accepted;
++    foreach (items[i]) begin
++      listed = {listed, $sformatf(" [w%0d offered R%+0d, expected R%+0d]", items[i].warp, items[i].record.offered - subject,
++                                  timing.offered[i] - subject)};
++      if (items[i].record.offered != timing.offered[i])
++        miss($sformatf("%s: request %0d offered at edge R%+0d, the grant order gives R%+0d", name, i, items[i].record.offered - subject,
++                       timing.offered[i] - subject));
++    end
++
++    // Y's grants, the block's against the grant order's
++    // the nth read of a bank in the grant order against the block's nth grant of that bank
++    if (grant_log.exists(int'(items[4].tag))) seen = grant_log[int'(items[4].tag)];
++    seen.sort();
++    for (int r = 0; r < timing.read_request.size(); r++)
++      if (timing.read_request[r] == 4) begin
++        int nth = 0;
++        longint granted = -1;
++        expected.push_back(4 * timing.read_grant[r] + timing.read_bank[r]);
++        for (int q = 0; q < r; q++) if (timing.read_request[q] == 4 && timing.read_bank[q] == timing.read_bank[r]) nth++;
++        foreach (seen[n])
++          if (seen[n] % 4 == timing.read_bank[r]) begin
++            if (nth == 0 && granted < 0) granted = seen[n] / 4;
++            nth--;
++          end
++        bound = subject + 1 + limit + timing.read_k[r] + timing.read_j[r];
++        bound_checks++;
++        if (granted < 0) begin
++          miss($sformatf("%s: Y's read in bank %0d never granted by the block", name, timing.read_bank[r]));
++          continue;
++        end
++        if (bound - granted < age_margin) age_margin = bound - granted;
++        if (granted > bound)
++          miss($sformatf("%s: Y's read in bank %0d granted in the cycle after edge R%+0d, the bound t + L + k + j gives R%+0d", name,
++                         timing.read_bank[r], granted - subject, bound - subject));
++      end
++    expected.sort();
++    foreach (seen[n]) if (seen[n] % 4 == 0 && first_bank0 < 0) first_bank0 = seen[n] / 4;
++    if (seen != expected) begin
++      string block = "";
++      string model = "";
++      foreach (seen[n]) block = {block, $sformatf(" bank %0d after R%+0d", seen[n] % 4, seen[n] / 4 - subject)};
++      foreach (expected[n]) model = {model, $sformatf(" bank %0d after R%+0d", expected[n] % 4, expected[n] / 4 - subject)};
++      miss($sformatf("%s: Y granted%s, the grant order gives%s", name, block, model));
++    end
++
++    // Y's bundle against 6 + L + k + j
++    queued = timing.offered[4] - timing.ready[4];
++    bound = subject + 6 + limit + timing.last_k[4] + timing.last_j[4] + queued;
++    bundle_checks++;
++    if (bound - items[4].record.offered < age_margin) age_margin = bound - items[4].record.offered;
++    if (items[4].record.offered > bound)
++      miss($sformatf("%s: Y offered at edge R%+0d, after 6 + L + k + j = 6 + %0d + %0d + %0d with %0d queued", name,
++                     items[4].record.offered - subject, limit, timing.last_k[4], timing.last_j[4], queued));
++    if (grant_after >= 0 && first_bank0 != subject + grant_after)
++      miss($sformatf("%s: Y's first bank 0 read granted in the cycle after edge R%+0d, specified R%+0d", name, first_bank0 - subject,
++                     grant_after));
++    if (offer_after >= 0 && items[4].record.offered != subject + offer_after)
++      miss($sformatf("%s: Y offered from edge R%+0d, specified R%+0d", name, items[4].record.offered - subject, offer_after));
++    $display("AGE directed %s: Y's first bank 0 grant after edge R%+0d, offered from R%+0d, k %0d, j %0d, bound R%+0d;%s", name,
++             first_bank0 - subject, items[4].record.offered - subject, timing.last_k[4], timing.last_j[4], bound - subject, listed);
++
++    foreach (DIRECTED_WARPS[n]) control_write(ADDR_OFFSET + 8'(DIRECTED_WARPS[n]), DIRECTED_WARPS[n] % 8);
++  endtask
++
 +  task automatic run_age();
 +    int switches [6][3] = '{'{0, 2, 0}, '{2, 0, 0}, '{7, 2, 4}, '{2, 7, 4}, '{1, 3, 8}, '{3, 1, 8}};
 +    power_up();
@@ -527,12 +717,19 @@ diff -ruN a/tb/pcrf_tb.sv b/tb/pcrf_tb.sv
 +    arbitration_cases = 0;
 +    arbitration_skipped = 0;
 +    bound_checks = 0;
++    bundle_checks = 0;
 +    arbitration_pack = 1;
 +    foreach (counter_seen[c]) counter_seen[c] = 0;
 +    foreach (batch_expected[c]) batch_expected[c] = 0;
 +    batch_count = 0;
 +    batch_names = "";
 +    clear_counters();
++
++    // Y with reads in banks 0, 1 and 2, then with two in bank 0
++    age_directed("Y in three banks, age limit 2", 2, 5'd1, 3, 8);
++    age_directed("Y with two reads in bank 0, age limit 2", 2, 5'd24, -1, -1);
++    age_directed("Y with two reads in bank 0, age limit 3", 3, 5'd24, -1, -1);
++    arbitration_flush(1);
 +
 +    // every limit, then crowds and random groups at it
 +    for (int limit = 0; limit < 8; limit++) begin
@@ -544,7 +741,7 @@ diff -ruN a/tb/pcrf_tb.sv b/tb/pcrf_tb.sv
 +    end
 +
 +    // offer latency of the diverged request against the plain age order
-+    $display("AGE limit older latency plain  k bound queued");
++    $display("AGE limit older latency plain  k  j bound queued");
 +    foreach (age_rows[i]) $display("%s", age_rows[i]);
 +
 +    // limit written during traffic
@@ -561,12 +758,13 @@ diff -ruN a/tb/pcrf_tb.sv b/tb/pcrf_tb.sv
 +    arbitration_flush();
 +
 +    $display("arbitration cases %0d, %0d without exact timing", arbitration_cases, arbitration_skipped);
-+    $display("one-read requests held to the age bound %0d", bound_checks);
++    $display("reads held to the age bound %0d, bundles %0d", bound_checks, bundle_checks);
 +    $display("FIGURE age_bound_margin_cycles %0d", age_margin);
-+    if (arbitration_skipped * 4 > arbitration_cases) fail("bench: fewer than three quarters of the arbitration cases were exact");
-+    pass();
-+  endtask
-+
++    if (bound_checks == 0 || bundle_checks == 0) fail("bench: no read or bundle was held to the age bound");
+     if (arbitration_skipped * 4 > arbitration_cases) fail("bench: fewer than three quarters of the arbitration cases were exact");
+     pass();
+   endtask
+ 
 +  // starvation without the age priority
 +
 +  localparam int FROZEN_OLDER = 6;
@@ -624,7 +822,7 @@ diff -ruN a/tb/pcrf_tb.sv b/tb/pcrf_tb.sv
 +        timing.predict(arbitration_pack, 0, FROZEN_LIMITS[n]);
 +        if (!arbitration_fits(timing))
 +          fail($sformatf("bench: %0d older requests have no exact timing at age limit %0d", older, FROZEN_LIMITS[n]));
-+        peers = timing.urgent_peers[older] < 0 ? 0 : timing.urgent_peers[older];
++        peers = timing.last_k[older] + timing.last_j[older];
 +        queued = timing.offered[older] - timing.ready[older];
 +        bound[older][n] = 6 + FROZEN_LIMITS[n] + peers + queued;
 +        columns = {columns, $sformatf(" %2d %6d %6d", peers, queued, bound[older][n])};
@@ -648,7 +846,7 @@ diff -ruN a/tb/pcrf_tb.sv b/tb/pcrf_tb.sv
    // resets
  
    bit background;
-@@ -1807,6 +2109,7 @@
+@@ -1807,6 +2249,7 @@
      force dut.u_csr.ack_q = power_forced ? 1'b0 : power_draw[20];
      force dut.u_csr.pack_enable_q = power_draw[21];
      force dut.u_csr.offset_q = power_offsets[47:0];
@@ -656,7 +854,7 @@ diff -ruN a/tb/pcrf_tb.sv b/tb/pcrf_tb.sv
      release dut.u_rst_sync.stage1;
      release dut.u_rst_sync.stage2;
      release dut.u_cfg_rst_sync.stage1;
-@@ -1824,6 +2127,7 @@
+@@ -1824,6 +2267,7 @@
      release dut.u_csr.ack_q;
      release dut.u_csr.pack_enable_q;
      release dut.u_csr.offset_q;
@@ -664,7 +862,7 @@ diff -ruN a/tb/pcrf_tb.sv b/tb/pcrf_tb.sv
    endfunction
  
    // a write that leaves a register off its reset value
-@@ -1880,7 +2184,7 @@
+@@ -1880,7 +2324,7 @@
      while (cycle < reset_to + 3 || cfg_cycle < cfg_reset_to + 3) @(posedge clk);
      expect_read(ADDR_CTRL, 1, what);
      expect_read(ADDR_CONFIG, pcrf_pkg::NUM_COLLECTORS, what);
@@ -673,7 +871,7 @@ diff -ruN a/tb/pcrf_tb.sv b/tb/pcrf_tb.sv
      for (int w = 0; w < NUM_WARPS; w++) expect_read(ADDR_OFFSET + 8'(w), 0, what);
      for (int b = 0; b < 4; b++) expect_read(ADDR_CONFLICT + 8'(b), 0, what);
      expect_read(ADDR_GRANTS, 0, what);
-@@ -1933,6 +2237,8 @@
+@@ -1933,6 +2377,8 @@
        "resets": run_resets();
        "arbitration": run_arbitration();
        "powerup": run_powerup();
