@@ -376,15 +376,16 @@ diff -ruN a/tb/pcrf_tb.sv b/tb/pcrf_tb.sv
  
      // PACK_EN off stops PACKED
      control_write(ADDR_CTRL, 0);
-@@ -1255,6 +1275,7 @@
+@@ -1255,6 +1275,8 @@
    bit arbitration_pack;
    int arbitration_cases;
    int arbitration_skipped;
 +  int bound_checks;
++  int bundle_checks;
  
    // one lane of every pair stored in a listed slice, alternating between the even and the odd lane
    function automatic bit [15:0] slice_lanes(bit [3:0] warp, bit [7:0] slices, int phase);
-@@ -1317,12 +1338,13 @@
+@@ -1317,12 +1339,13 @@
  
      // a case that may find every collector taken is kept out of the batches
      drain();
@@ -399,7 +400,7 @@ diff -ruN a/tb/pcrf_tb.sv b/tb/pcrf_tb.sv
      planned = arbitration_fits(plan);
      if (!planned) begin
        arbitration_flush();
-@@ -1342,7 +1364,7 @@
+@@ -1342,7 +1365,7 @@
        timing.add(items[i].accepted, items[i].warp, items[i].source[0], items[i].source[1], items[i].source[2], items[i].mask,
                   items[i].record.offset[0]);
      end
@@ -408,7 +409,7 @@ diff -ruN a/tb/pcrf_tb.sv b/tb/pcrf_tb.sv
      if (!planned || !arbitration_fits(timing)) begin
        arbitration_skipped += 1 + (planned ? batch_count : 0);
        arbitration_flush(1);
-@@ -1374,6 +1396,8 @@
+@@ -1374,6 +1397,8 @@
                       hold > 0 ? $sformatf(" with bnd_ready low until edge %0d", ready_edge) : "", report));
      end
  
@@ -417,15 +418,15 @@ diff -ruN a/tb/pcrf_tb.sv b/tb/pcrf_tb.sv
      for (int b = 0; b < 4; b++) batch_expected[b] += timing.conflict[b];
      batch_expected[4] += timing.grants;
      batch_expected[5] += timing.second_grants;
-@@ -1587,10 +1611,428 @@
+@@ -1587,10 +1612,427 @@
      arbitration_flush();
  
      $display("arbitration cases %0d, %0d without exact timing", arbitration_cases, arbitration_skipped);
 +    $display("reads held to the age bound %0d, bundles %0d", bound_checks, bundle_checks);
-+    if (arbitration_skipped * 4 > arbitration_cases) fail("bench: fewer than three quarters of the arbitration cases were exact");
-+    pass();
-+  endtask
-+
+     if (arbitration_skipped * 4 > arbitration_cases) fail("bench: fewer than three quarters of the arbitration cases were exact");
+     pass();
+   endtask
+ 
 +  // age priority
 +
 +  localparam int AGE_OLDER = 4;
@@ -433,7 +434,6 @@ diff -ruN a/tb/pcrf_tb.sv b/tb/pcrf_tb.sv
 +
 +  string age_rows [$];
 +  longint age_margin = 1000;
-+  int bundle_checks;
 +
 +  // Every read is granted by cycle t + L + k + j, t being the request's first cycle of waiting, and its bundle is
 +  // offered within 6 + L + k + j edges of acceptance, k and j of its last read. Bundles held back by others ahead
@@ -646,10 +646,10 @@ diff -ruN a/tb/pcrf_tb.sv b/tb/pcrf_tb.sv
 +    if (!arbitration_fits(timing)) fail($sformatf("bench: %s has no exact timing", name));
 +    subject = items[4].accepted;
 +    foreach (items[i]) begin
-+      listed = {listed, $sformatf(" [w%0d offered R%+0d, expected R%+0d]", items[i].warp, items[i].record.offered - subject,
++      listed = {listed, $sformatf(" [w%0d offered R+%0d, expected R+%0d]", items[i].warp, items[i].record.offered - subject,
 +                                  timing.offered[i] - subject)};
 +      if (items[i].record.offered != timing.offered[i])
-+        miss($sformatf("%s: request %0d offered at edge R%+0d, the grant order gives R%+0d", name, i, items[i].record.offered - subject,
++        miss($sformatf("%s: request %0d offered at edge R+%0d, the grant order gives R+%0d", name, i, items[i].record.offered - subject,
 +                       timing.offered[i] - subject));
 +    end
 +
@@ -676,7 +676,7 @@ diff -ruN a/tb/pcrf_tb.sv b/tb/pcrf_tb.sv
 +        end
 +        if (bound - granted < age_margin) age_margin = bound - granted;
 +        if (granted > bound)
-+          miss($sformatf("%s: Y's read in bank %0d granted in the cycle after edge R%+0d, the bound t + L + k + j gives R%+0d", name,
++          miss($sformatf("%s: Y's read in bank %0d granted in the cycle after edge R+%0d, the bound t + L + k + j gives R+%0d", name,
 +                         timing.read_bank[r], granted - subject, bound - subject));
 +      end
 +    expected.sort();
@@ -684,8 +684,8 @@ diff -ruN a/tb/pcrf_tb.sv b/tb/pcrf_tb.sv
 +    if (seen != expected) begin
 +      string block = "";
 +      string model = "";
-+      foreach (seen[n]) block = {block, $sformatf(" bank %0d after R%+0d", seen[n] % 4, seen[n] / 4 - subject)};
-+      foreach (expected[n]) model = {model, $sformatf(" bank %0d after R%+0d", expected[n] % 4, expected[n] / 4 - subject)};
++      foreach (seen[n]) block = {block, $sformatf(" bank %0d after R+%0d", seen[n] % 4, seen[n] / 4 - subject)};
++      foreach (expected[n]) model = {model, $sformatf(" bank %0d after R+%0d", expected[n] % 4, expected[n] / 4 - subject)};
 +      miss($sformatf("%s: Y granted%s, the grant order gives%s", name, block, model));
 +    end
 +
@@ -695,14 +695,14 @@ diff -ruN a/tb/pcrf_tb.sv b/tb/pcrf_tb.sv
 +    bundle_checks++;
 +    if (bound - items[4].record.offered < age_margin) age_margin = bound - items[4].record.offered;
 +    if (items[4].record.offered > bound)
-+      miss($sformatf("%s: Y offered at edge R%+0d, after 6 + L + k + j = 6 + %0d + %0d + %0d with %0d queued", name,
++      miss($sformatf("%s: Y offered at edge R+%0d, after 6 + L + k + j = 6 + %0d + %0d + %0d with %0d queued", name,
 +                     items[4].record.offered - subject, limit, timing.last_k[4], timing.last_j[4], queued));
 +    if (grant_after >= 0 && first_bank0 != subject + grant_after)
-+      miss($sformatf("%s: Y's first bank 0 read granted in the cycle after edge R%+0d, specified R%+0d", name, first_bank0 - subject,
++      miss($sformatf("%s: Y's first bank 0 read granted in the cycle after edge R+%0d, specified R+%0d", name, first_bank0 - subject,
 +                     grant_after));
 +    if (offer_after >= 0 && items[4].record.offered != subject + offer_after)
-+      miss($sformatf("%s: Y offered from edge R%+0d, specified R%+0d", name, items[4].record.offered - subject, offer_after));
-+    $display("AGE directed %s: Y's first bank 0 grant after edge R%+0d, offered from R%+0d, k %0d, j %0d, bound R%+0d;%s", name,
++      miss($sformatf("%s: Y offered from edge R+%0d, specified R+%0d", name, items[4].record.offered - subject, offer_after));
++    $display("AGE directed %s: Y's first bank 0 grant after edge R+%0d, offered from R+%0d, k %0d, j %0d, bound R+%0d;%s", name,
 +             first_bank0 - subject, items[4].record.offered - subject, timing.last_k[4], timing.last_j[4], bound - subject, listed);
 +
 +    foreach (DIRECTED_WARPS[n]) control_write(ADDR_OFFSET + 8'(DIRECTED_WARPS[n]), DIRECTED_WARPS[n] % 8);
@@ -761,10 +761,10 @@ diff -ruN a/tb/pcrf_tb.sv b/tb/pcrf_tb.sv
 +    $display("reads held to the age bound %0d, bundles %0d", bound_checks, bundle_checks);
 +    $display("FIGURE age_bound_margin_cycles %0d", age_margin);
 +    if (bound_checks == 0 || bundle_checks == 0) fail("bench: no read or bundle was held to the age bound");
-     if (arbitration_skipped * 4 > arbitration_cases) fail("bench: fewer than three quarters of the arbitration cases were exact");
-     pass();
-   endtask
- 
++    if (arbitration_skipped * 4 > arbitration_cases) fail("bench: fewer than three quarters of the arbitration cases were exact");
++    pass();
++  endtask
++
 +  // starvation without the age priority
 +
 +  localparam int FROZEN_OLDER = 6;
@@ -846,23 +846,7 @@ diff -ruN a/tb/pcrf_tb.sv b/tb/pcrf_tb.sv
    // resets
  
    bit background;
-@@ -1807,6 +2249,7 @@
-     force dut.u_csr.ack_q = power_forced ? 1'b0 : power_draw[20];
-     force dut.u_csr.pack_enable_q = power_draw[21];
-     force dut.u_csr.offset_q = power_offsets[47:0];
-+    force dut.u_csr.age_limit_q = power_draw[24:22];
-     release dut.u_rst_sync.stage1;
-     release dut.u_rst_sync.stage2;
-     release dut.u_cfg_rst_sync.stage1;
-@@ -1824,6 +2267,7 @@
-     release dut.u_csr.ack_q;
-     release dut.u_csr.pack_enable_q;
-     release dut.u_csr.offset_q;
-+    release dut.u_csr.age_limit_q;
-   endfunction
- 
-   // a write that leaves a register off its reset value
-@@ -1880,7 +2324,7 @@
+@@ -1880,7 +2322,7 @@
      while (cycle < reset_to + 3 || cfg_cycle < cfg_reset_to + 3) @(posedge clk);
      expect_read(ADDR_CTRL, 1, what);
      expect_read(ADDR_CONFIG, pcrf_pkg::NUM_COLLECTORS, what);
@@ -871,7 +855,7 @@ diff -ruN a/tb/pcrf_tb.sv b/tb/pcrf_tb.sv
      for (int w = 0; w < NUM_WARPS; w++) expect_read(ADDR_OFFSET + 8'(w), 0, what);
      for (int b = 0; b < 4; b++) expect_read(ADDR_CONFLICT + 8'(b), 0, what);
      expect_read(ADDR_GRANTS, 0, what);
-@@ -1933,6 +2377,8 @@
+@@ -1933,6 +2375,8 @@
        "resets": run_resets();
        "arbitration": run_arbitration();
        "powerup": run_powerup();
