@@ -635,9 +635,9 @@ proc report_slack {title} {
 # threshold swaps
 # Repair may not touch the start cells, and the paths that the change
 # lengthens run through them. A faster threshold of the same footprint
-# keeps each start cell's place, pins and wires, so cells on paths short of
-# the goal move up one flavour, a round at a time, while the SLVT share
-# stays within the specification's quarter.
+# keeps each cell's place, pins and wires, so start cells and the change's
+# own cells on paths short of the goal move up one flavour, a round at a
+# time, while the SLVT share stays within the specification's quarter.
 proc faster_flavour {name} {
   foreach {from to} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
     if {[string match *$from $name]} {
@@ -673,7 +673,9 @@ proc swap_faster {name inst} {
     return 0
   }
   $inst swapMaster $new_master
-  dict set swapped_cells $name 1
+  if {![dict exists $swapped_cells $name]} {
+    dict set swapped_cells $name [$master getName]
+  }
   return 1
 }
 set hold_goal 10
@@ -689,16 +691,18 @@ proc drives_clock {inst} {
   return 0
 }
 
-# start cells on the paths of one corner and kind that are short of a goal
-proc start_cells_on_paths {delay corner goal count} {
-  global start_places
+# start and added cells on the paths of one corner and kind that are short of a goal
+proc cells_on_paths {delay corner goal count} {
+  global start_places added_names
   set cells [dict create]
   foreach path_end [find_timing_paths -path_delay $delay -corner $corner -slack_max $goal \
       -group_path_count $count -endpoint_path_count 1] {
     foreach pin [[$path_end path] pins] {
       set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-      if {$inst ne "NULL" && [dict exists $start_places [$inst getName]] && ![drives_clock $inst]} {
-        dict set cells [$inst getName] $inst
+      if {$inst eq "NULL" || [drives_clock $inst]} continue
+      set name [$inst getName]
+      if {[dict exists $start_places $name] || [dict exists $added_names $name]} {
+        dict set cells $name $inst
       }
     }
   }
@@ -708,7 +712,7 @@ proc start_cells_on_paths {delay corner goal count} {
 proc threshold_swaps {goal} {
   global db start_places swapped_cells kept_thresholds hold_goal
   for {set round 0} {$round < 8 && [worst_slack -corner slow -max] < $goal} {incr round} {
-    set candidates [start_cells_on_paths max slow $goal 2000]
+    set candidates [cells_on_paths max slow $goal 2000]
     set swaps 0
     dict for {name inst} $candidates {
       set master [$inst getMaster]
@@ -720,16 +724,16 @@ proc threshold_swaps {goal} {
     # a swap that leaves a hold path short is taken back and not tried again
     set reverted 0
     foreach corner {slow fast} {
-      dict for {name inst} [start_cells_on_paths min $corner $hold_goal 1000] {
+      dict for {name inst} [cells_on_paths min $corner $hold_goal 1000] {
         if {![dict exists $swapped_cells $name]} continue
-        $inst swapMaster [$db findMaster [lindex [dict get $start_places $name] 3]]
+        $inst swapMaster [$db findMaster [dict get $swapped_cells $name]]
         dict unset swapped_cells $name
         dict set kept_thresholds $name 1
         incr reverted
       }
     }
     set share [slvt_share]
-    puts [format "threshold round %d: %d start cells on paths short of %d ps, %d swapped, %d taken back for hold, SLVT %.1f%%" \
+    puts [format "threshold round %d: %d cells on paths short of %d ps, %d swapped, %d taken back for hold, SLVT %.1f%%" \
       $round [dict size $candidates] $goal $swaps $reverted [expr {100.0 * $share}]]
     if {!$swaps || $share > 0.25} break
   }
@@ -738,6 +742,10 @@ proc threshold_swaps {goal} {
 report_slack "global route, before repair"
 set setup_goal 15
 set added_cells [repair_round {-setup -hold -setup_margin 0 -hold_margin 20}]
+set added_names [dict create]
+foreach inst $added_cells {
+  dict set added_names [$inst getName] 1
+}
 
 # route and extraction
 # At 870 ps the collector region is crowded with repair buffers, and an
@@ -822,7 +830,7 @@ proc slew_swaps {} {
   }
 }
 slew_swaps
-report_slack "routed, after threshold swaps, [dict size $swapped_cells] start cells"
+report_slack "routed, after threshold swaps, [dict size $swapped_cells] cells"
 
 
 # length of the chain that took the new flops
@@ -898,7 +906,13 @@ dict for {name -} $start_places {
     incr missing
   }
 }
-puts "start cells moved $moved, removed $missing, resized to a faster threshold [dict size $swapped_cells]"
+set resized 0
+dict for {name -} $swapped_cells {
+  if {[dict exists $start_places $name]} {
+    incr resized
+  }
+}
+puts "start cells moved $moved, removed $missing, resized to a faster threshold $resized; added cells so resized [expr {[dict size $swapped_cells] - $resized}]"
 
 # fill
 # Fill that no new cell covers is put back under its own name. New fill
