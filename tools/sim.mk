@@ -12,7 +12,7 @@ BENCH_SEED ?= 1
 BENCH_THREADS ?= 4
 
 # run names, random-N being +test=random +seed=N
-BENCH_RUNS := converged workload latency random-1 random-2 hazards csr resets arbitration powerup
+BENCH_RUNS := converged workload latency random-1 random-2 hazards csr resets arbitration
 
 bench_plusargs = $(if $(filter random-%,$(1)),+test=random +seed=$(patsubst random-%,%,$(1)),+test=$(1)) +period_ns=$(BENCH_PERIOD)
 
@@ -117,6 +117,30 @@ xcheck:
 # the same from the late change's patched copy
 xcheck-eco: $(ECO_SRC)/applied
 	$(call xcheck_run,$(ECO_SRC),tb/files.f,xcheck_eco)
+
+# power-ups from a random state, every register read before any write
+POWERUP_DIR := build/powerup
+POWERUP_SEED ?= 1
+
+.PHONY: powerup powerup-eco
+
+# arguments: source folder, its file list, log name, reset value of AGE_LIMIT
+define powerup_run
+	@mkdir -p $(POWERUP_DIR)
+	@cd $(1) && poppy sim -f $(2) tb/powerup_tb.sv --threads $(BENCH_THREADS) --top powerup_tb \
+	  +seed=$(POWERUP_SEED) +age_limit_reset=$(4) \
+	  > $(abspath $(POWERUP_DIR))/$(3).log 2>&1; echo $$? > $(abspath $(POWERUP_DIR))/$(3).log.rc
+	@grep -h -e '^POWERUP' -e '^power-ups' $(POWERUP_DIR)/$(3).log || echo "$(3): no verdict"
+	@[ "$$(cat $(POWERUP_DIR)/$(3).log.rc)" = 0 ] && grep -q '^POWERUP PASS$$' $(POWERUP_DIR)/$(3).log \
+	  && ! grep -q 'POWERUP FAIL' $(POWERUP_DIR)/$(3).log
+endef
+
+# the block as frozen reads 0 at the address of AGE_LIMIT
+powerup:
+	$(call powerup_run,.,$(BENCH_LIST),powerup,0)
+
+powerup-eco: $(ECO_SRC)/applied
+	$(call powerup_run,$(ECO_SRC),tb/files.f,powerup_eco,4)
 
 # the macro wrapper's gated clocks against the macro with free clocks
 SRAM_GATE_DIR := build/sram_gate
