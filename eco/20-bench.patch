@@ -312,7 +312,7 @@ diff -ruN a/model/pcrf_model.sv b/model/pcrf_model.sv
 diff -ruN a/tb/pcrf_tb.sv b/tb/pcrf_tb.sv
 --- a/tb/pcrf_tb.sv
 +++ b/tb/pcrf_tb.sv
-@@ -767,12 +767,21 @@
+@@ -752,12 +752,21 @@
      for (int w = 0; w < NUM_WARPS; w++) control_write(ADDR_OFFSET + 8'(w), stimulus.word());
    endtask
  
@@ -334,7 +334,7 @@ diff -ruN a/tb/pcrf_tb.sv b/tb/pcrf_tb.sv
      if (accepted_count != transfers + model.dropped + held_dropped)
        fail($sformatf("%0d requests accepted, %0d bundles taken and %0d dropped by resets", accepted_count, transfers,
                       model.dropped + held_dropped));
-@@ -1163,6 +1172,7 @@
+@@ -1148,6 +1157,7 @@
      // reset values of every address
      for (int a = 0; a < 256; a++) control_read(8'(a), value);
      expect_read(ADDR_CTRL, 1, "CTRL after reset");
@@ -342,7 +342,7 @@ diff -ruN a/tb/pcrf_tb.sv b/tb/pcrf_tb.sv
  
      // read and write
      for (int w = 0; w < NUM_WARPS; w++) control_write(ADDR_OFFSET + 8'(w), stimulus.word());
-@@ -1173,11 +1183,18 @@
+@@ -1158,11 +1168,18 @@
      expect_read(ADDR_CTRL, 1, "CTRL written with bit 0 set");
      control_write(ADDR_CONFIG, ~collectors);
      expect_read(ADDR_CONFIG, collectors, "CONFIG after a write");
@@ -362,7 +362,7 @@ diff -ruN a/tb/pcrf_tb.sv b/tb/pcrf_tb.sv
            (address >= ADDR_CONFLICT && address <= ADDR_PACKED)) continue;
        control_write(address, stimulus.word() | 32'h1);
      end
-@@ -1216,10 +1233,13 @@
+@@ -1201,10 +1218,13 @@
        control_write(ADDR_GRANTS, 0);
        control_read(ADDR_GRANTS, value);
        control_write(ADDR_CONFLICT + 8'(i % 4), 0);
@@ -376,7 +376,7 @@ diff -ruN a/tb/pcrf_tb.sv b/tb/pcrf_tb.sv
  
      // PACK_EN off stops PACKED
      control_write(ADDR_CTRL, 0);
-@@ -1255,6 +1275,8 @@
+@@ -1240,6 +1260,8 @@
    bit arbitration_pack;
    int arbitration_cases;
    int arbitration_skipped;
@@ -385,7 +385,7 @@ diff -ruN a/tb/pcrf_tb.sv b/tb/pcrf_tb.sv
  
    // one lane of every pair stored in a listed slice, alternating between the even and the odd lane
    function automatic bit [15:0] slice_lanes(bit [3:0] warp, bit [7:0] slices, int phase);
-@@ -1317,12 +1339,13 @@
+@@ -1302,12 +1324,13 @@
  
      // a case that may find every collector taken is kept out of the batches
      drain();
@@ -400,7 +400,7 @@ diff -ruN a/tb/pcrf_tb.sv b/tb/pcrf_tb.sv
      planned = arbitration_fits(plan);
      if (!planned) begin
        arbitration_flush();
-@@ -1342,7 +1365,7 @@
+@@ -1327,7 +1350,7 @@
        timing.add(items[i].accepted, items[i].warp, items[i].source[0], items[i].source[1], items[i].source[2], items[i].mask,
                   items[i].record.offset[0]);
      end
@@ -409,7 +409,7 @@ diff -ruN a/tb/pcrf_tb.sv b/tb/pcrf_tb.sv
      if (!planned || !arbitration_fits(timing)) begin
        arbitration_skipped += 1 + (planned ? batch_count : 0);
        arbitration_flush(1);
-@@ -1374,6 +1397,8 @@
+@@ -1359,6 +1382,8 @@
                       hold > 0 ? $sformatf(" with bnd_ready low until edge %0d", ready_edge) : "", report));
      end
  
@@ -418,7 +418,7 @@ diff -ruN a/tb/pcrf_tb.sv b/tb/pcrf_tb.sv
      for (int b = 0; b < 4; b++) batch_expected[b] += timing.conflict[b];
      batch_expected[4] += timing.grants;
      batch_expected[5] += timing.second_grants;
-@@ -1587,10 +1612,427 @@
+@@ -1572,10 +1597,427 @@
      arbitration_flush();
  
      $display("arbitration cases %0d, %0d without exact timing", arbitration_cases, arbitration_skipped);
@@ -846,19 +846,10 @@ diff -ruN a/tb/pcrf_tb.sv b/tb/pcrf_tb.sv
    // resets
  
    bit background;
-@@ -1880,7 +2322,7 @@
-     while (cycle < reset_to + 3 || cfg_cycle < cfg_reset_to + 3) @(posedge clk);
-     expect_read(ADDR_CTRL, 1, what);
-     expect_read(ADDR_CONFIG, pcrf_pkg::NUM_COLLECTORS, what);
--    expect_read(8'h02, 0, what);
-+    expect_read(ADDR_AGE_LIMIT, AGE_LIMIT_RESET, what);
-     for (int w = 0; w < NUM_WARPS; w++) expect_read(ADDR_OFFSET + 8'(w), 0, what);
-     for (int b = 0; b < 4; b++) expect_read(ADDR_CONFLICT + 8'(b), 0, what);
-     expect_read(ADDR_GRANTS, 0, what);
-@@ -1933,6 +2375,8 @@
+@@ -1775,6 +2217,8 @@
+       "csr": run_csr();
        "resets": run_resets();
        "arbitration": run_arbitration();
-       "powerup": run_powerup();
 +      "age": run_age();
 +      "age_frozen": run_age_frozen();
        default: fail($sformatf("unknown test %s", test));

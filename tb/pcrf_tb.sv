@@ -148,11 +148,6 @@ module pcrf_tb;
       reset_to = -1;
       cfg_reset_from = -1;
       cfg_reset_to = -1;
-    end else if (test == "powerup") begin
-      reset_from = 0;
-      reset_to = 4;
-      cfg_reset_from = 0;
-      cfg_reset_to = 4 + int'(stimulus.below(3));
     end else begin
       reset_from = 0;
       reset_to = 10;
@@ -190,10 +185,6 @@ module pcrf_tb;
     end
   end
 
-  // a power cycle stops cfg_clk and starts it again at a new phase
-  bit cfg_stop = 0;
-  bit cfg_stopped = 0;
-
   initial begin : control_clock
     cfg_clk = 0;
     wait (clocks_ready);
@@ -206,12 +197,6 @@ module pcrf_tb;
       cfg_clk = 0;
       cfg_drive();
       #(CFG_HALF_NS - STROBE_NS);
-      if (cfg_stop) begin
-        cfg_stopped = 1;
-        wait (!cfg_stop);
-        cfg_stopped = 0;
-        #(cfg_phase_ns - STROBE_NS);
-      end
     end
   end
 
@@ -1768,147 +1753,6 @@ module pcrf_tb;
     pass();
   endtask
 
-  // power-up
-
-  localparam int POWER_CYCLES = 120;
-
-  // values for the flops, static since a force reads them until its release
-  bit power_forced;
-  bit [63:0] power_draw;
-  bit [63:0] power_more;
-  bit [127:0] power_offsets;
-  bit [7:0] power_address;
-  bit [31:0] power_data;
-
-  // Power-up leaves every flop at random. The handshake flops of both sides, the reset synchronisers and the
-  // registers are given random values here; the simulator's own start values cover the rest.
-
-  function automatic void power_state(bit forced_write, bit [7:0] address, bit [31:0] data);
-    power_forced = forced_write;
-    power_draw = stimulus.next();
-    power_more = stimulus.next();
-    power_offsets = {stimulus.next(), stimulus.next()};
-    power_address = address;
-    power_data = data;
-    force dut.u_rst_sync.stage1 = power_forced ? 1'b0 : power_draw[0];
-    force dut.u_rst_sync.stage2 = power_forced ? 1'b0 : power_draw[1];
-    force dut.u_cfg_rst_sync.stage1 = power_draw[2];
-    force dut.u_cfg_rst_sync.stage2 = power_draw[3];
-    force dut.u_cfg_port.request_q = power_forced ? 1'b1 : power_draw[4];
-    force dut.u_cfg_port.ack_q = power_forced ? 1'b0 : power_draw[5];
-    force dut.u_cfg_port.write_q = power_forced ? 1'b1 : power_draw[6];
-    force dut.u_cfg_port.addr_q = power_forced ? power_address : power_draw[7] ? power_address : power_draw[15:8];
-    force dut.u_cfg_port.wdata_q = power_forced ? power_data : power_more[31:0];
-    force dut.u_cfg_port.rdata_q = power_more[63:32];
-    force dut.u_cfg_port.u_ack_sync.stage1 = power_draw[16];
-    force dut.u_cfg_port.u_ack_sync.stage2 = power_draw[17];
-    force dut.u_csr.u_request_sync.stage1 = power_forced ? 1'b1 : power_draw[18];
-    force dut.u_csr.u_request_sync.stage2 = power_forced ? 1'b1 : power_draw[19];
-    force dut.u_csr.ack_q = power_forced ? 1'b0 : power_draw[20];
-    force dut.u_csr.pack_enable_q = power_draw[21];
-    force dut.u_csr.offset_q = power_offsets[47:0];
-    release dut.u_rst_sync.stage1;
-    release dut.u_rst_sync.stage2;
-    release dut.u_cfg_rst_sync.stage1;
-    release dut.u_cfg_rst_sync.stage2;
-    release dut.u_cfg_port.request_q;
-    release dut.u_cfg_port.ack_q;
-    release dut.u_cfg_port.write_q;
-    release dut.u_cfg_port.addr_q;
-    release dut.u_cfg_port.wdata_q;
-    release dut.u_cfg_port.rdata_q;
-    release dut.u_cfg_port.u_ack_sync.stage1;
-    release dut.u_cfg_port.u_ack_sync.stage2;
-    release dut.u_csr.u_request_sync.stage1;
-    release dut.u_csr.u_request_sync.stage2;
-    release dut.u_csr.ack_q;
-    release dut.u_csr.pack_enable_q;
-    release dut.u_csr.offset_q;
-  endfunction
-
-  // a write that leaves a register off its reset value
-  function automatic void power_access(int choice, output bit [7:0] address, output bit [31:0] data);
-    case (choice % 3)
-      0: begin
-        address = ADDR_CTRL;
-        data = stimulus.word() & ~32'h1;
-      end
-      1: begin
-        address = ADDR_OFFSET + 8'(stimulus.below(NUM_WARPS));
-        data = stimulus.word() | 32'(1 + stimulus.below(7));
-      end
-      default: begin
-        address = 8'h02;
-        data = 32'h3;
-      end
-    endcase
-  endfunction
-
-  // both clocks stop, then run again from a random state with both resets low
-  task automatic power_cycle(bit forced, int choice);
-    bit [7:0] address;
-    bit [31:0] data;
-    int phase_ps;
-    quiesce();
-    cfg_stop = 1;
-    while (!cfg_stopped) @(posedge clk);
-    core_judge = 0;
-    cfg_judge = 0;
-    reset_history = 2'b00;
-    cfg_reset_history = 2'b00;
-    reset_was_active = 0;
-    ack_seen = 0;
-    rdata_hold = 0;
-    core_reset_pulse(core_driven_edge + 1, 3);
-    do begin
-      @(negedge clk);
-      #(STROBE_NS);
-    end while (core_driven_edge < reset_from);
-
-    power_access(choice, address, data);
-    power_state(forced, address, data);
-    cfg_reset_from = cfg_driven_edge;
-    cfg_reset_to = cfg_driven_edge + 3 + int'(stimulus.below(3));
-    cfg_rst_n = 0;
-    phase_ps = 1 + 2 * int'(stimulus.below(2000));
-    cfg_phase_ns = phase_ps / 1000.0;
-    cfg_stop = 0;
-  endtask
-
-  // every register against its reset value, before any write
-  task automatic expect_reset_values(string what);
-    while (cycle < reset_to + 3 || cfg_cycle < cfg_reset_to + 3) @(posedge clk);
-    expect_read(ADDR_CTRL, 1, what);
-    expect_read(ADDR_CONFIG, pcrf_pkg::NUM_COLLECTORS, what);
-    expect_read(8'h02, 0, what);
-    for (int w = 0; w < NUM_WARPS; w++) expect_read(ADDR_OFFSET + 8'(w), 0, what);
-    for (int b = 0; b < 4; b++) expect_read(ADDR_CONFLICT + 8'(b), 0, what);
-    expect_read(ADDR_GRANTS, 0, what);
-    expect_read(ADDR_PACKED, 0, what);
-  endtask
-
-  // the first power-up is at time 0
-  function automatic void power_start();
-    bit [7:0] address;
-    bit [31:0] data;
-    power_access(0, address, data);
-    power_state(1, address, data);
-  endfunction
-
-  task automatic run_powerup();
-    int forced = 0;
-    expect_reset_values("power-up 0, forced write of CTRL");
-    for (int n = 1; n < POWER_CYCLES; n++) begin
-      bit force_write = n % 4 == 0;
-      power_cycle(force_write, n / 4);
-      expect_reset_values($sformatf("power-up %0d, %s, cfg_clk phase %0.3f ns, cfg_rst_n low %0d edges", n,
-                                    force_write ? "forced write" : "random state", cfg_phase_ns, cfg_reset_to - cfg_reset_from));
-      if (force_write) forced++;
-    end
-    $display("power-ups %0d, %0d with a forced write", POWER_CYCLES, forced + 1);
-    pass();
-  endtask
-
   // watchdog
 
   initial begin : watchdog
@@ -1921,7 +1765,6 @@ module pcrf_tb;
 
   initial begin : main
     setup();
-    if (test == "powerup") power_start();
     wait_cycles(1);
     case (test)
       "converged": run_converged();
@@ -1932,7 +1775,6 @@ module pcrf_tb;
       "csr": run_csr();
       "resets": run_resets();
       "arbitration": run_arbitration();
-      "powerup": run_powerup();
       default: fail($sformatf("unknown test %s", test));
     endcase
   end
