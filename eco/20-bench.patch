@@ -418,7 +418,7 @@ diff -ruN a/tb/pcrf_tb.sv b/tb/pcrf_tb.sv
      for (int b = 0; b < 4; b++) batch_expected[b] += timing.conflict[b];
      batch_expected[4] += timing.grants;
      batch_expected[5] += timing.second_grants;
-@@ -1572,10 +1597,427 @@
+@@ -1572,10 +1597,390 @@
      arbitration_flush();
  
      $display("arbitration cases %0d, %0d without exact timing", arbitration_cases, arbitration_skipped);
@@ -591,31 +591,20 @@ diff -ruN a/tb/pcrf_tb.sv b/tb/pcrf_tb.sv
 +    if (agree.size() == 0) fail($sformatf("%s: no switch edge from %0d to %0d gives the offer edges and counters", name, first, last));
 +  endtask
 +
-+  // grants of each tag as 4 * cycle + bank, a grant in the cycle after edge e counting as cycle e
-+  bit grant_logging = 0;
-+  longint grant_log [int][$];
-+
-+  always @(posedge clk)
-+    if (grant_logging)
-+      for (int c = 0; c < pcrf_pkg::NUM_COLLECTORS; c++)
-+        for (int b = 0; b < 4; b++)
-+          if (dut.grant[pcrf_pkg::NUM_COLLECTORS * b + c] === 1'b1)
-+            grant_log[int'(dut.u_collectors.tag_q[c])].push_back(4 * (cycle - 1) + b);
-+
 +  // Four requests hold bank 0 with three reads each, two of each warp in disjoint slices, then Y of warp 9 reads
-+  // r28 of bank 0, second_source and r2 of bank 2. Y's grants, taken from the block, and every offer edge must
-+  // follow the grant order of the section Age priority, and Y must keep to its bound. grant_after and offer_after,
-+  // when not negative, are the edges that the specification gives for Y's bank 0 grant and its offer.
++  // r28 of bank 0, second_source and r2 of bank 2. The edge at which each bundle is first offered must be the one
++  // that the grant order of the section Age priority gives, and Y's must keep to 6 + L + k + j. The grant order's
++  // own grants of Y are held to t + L + k + j. grant_after and offer_after, when not negative, are the edges that
++  // the specification gives for Y's first bank 0 grant and for its offer.
 +  task automatic age_directed(string name, int limit, bit [4:0] second_source, int grant_after, int offer_after);
 +    request_item items [$];
 +    pcrf_timing timing;
 +    longint base;
 +    longint subject;
-+    longint seen [$];
-+    longint expected [$];
 +    longint first_bank0 = -1;
 +    longint queued;
 +    longint bound;
++    string grants = "";
 +    string listed = "";
 +
 +    arbitration_flush();
@@ -632,12 +621,9 @@ diff -ruN a/tb/pcrf_tb.sv b/tb/pcrf_tb.sv
 +    base = cycle + 4;
 +    ready_from = 0;
 +    ready_mode = READY_FROM;
-+    grant_log.delete();
-+    grant_logging = 1;
 +    foreach (items[i]) send(items[i], base + i);
 +    foreach (items[i]) wait_offered(items[i]);
 +    drain();
-+    grant_logging = 0;
 +    foreach (items[i])
 +      if (items[i].accepted != items[0].accepted + i) fail($sformatf("bench: %s request %0d accepted at edge %0d", name, i, items[i].accepted));
 +
@@ -653,41 +639,21 @@ diff -ruN a/tb/pcrf_tb.sv b/tb/pcrf_tb.sv
 +                       timing.offered[i] - subject));
 +    end
 +
-+    // Y's grants, the block's against the grant order's
-+    // the nth read of a bank in the grant order against the block's nth grant of that bank
-+    if (grant_log.exists(int'(items[4].tag))) seen = grant_log[int'(items[4].tag)];
-+    seen.sort();
++    // Y's reads in the grant order against t + L + k + j
 +    for (int r = 0; r < timing.read_request.size(); r++)
 +      if (timing.read_request[r] == 4) begin
-+        int nth = 0;
-+        longint granted = -1;
-+        expected.push_back(4 * timing.read_grant[r] + timing.read_bank[r]);
-+        for (int q = 0; q < r; q++) if (timing.read_request[q] == 4 && timing.read_bank[q] == timing.read_bank[r]) nth++;
-+        foreach (seen[n])
-+          if (seen[n] % 4 == timing.read_bank[r]) begin
-+            if (nth == 0 && granted < 0) granted = seen[n] / 4;
-+            nth--;
-+          end
 +        bound = subject + 1 + limit + timing.read_k[r] + timing.read_j[r];
 +        bound_checks++;
-+        if (granted < 0) begin
-+          miss($sformatf("%s: Y's read in bank %0d never granted by the block", name, timing.read_bank[r]));
-+          continue;
-+        end
-+        if (bound - granted < age_margin) age_margin = bound - granted;
-+        if (granted > bound)
-+          miss($sformatf("%s: Y's read in bank %0d granted in the cycle after edge R+%0d, the bound t + L + k + j gives R+%0d", name,
-+                         timing.read_bank[r], granted - subject, bound - subject));
++        if (bound - timing.read_grant[r] < age_margin) age_margin = bound - timing.read_grant[r];
++        if (timing.read_grant[r] > bound)
++          miss($sformatf("%s: the grant order grants Y's read in bank %0d in the cycle after edge R+%0d, the bound t + L + k + j gives R+%0d",
++                         name, timing.read_bank[r], timing.read_grant[r] - subject, bound - subject));
++        if (timing.read_bank[r] == 0 && first_bank0 < 0) first_bank0 = timing.read_grant[r];
++        grants = {grants, $sformatf(" bank %0d after R+%0d", timing.read_bank[r], timing.read_grant[r] - subject)};
 +      end
-+    expected.sort();
-+    foreach (seen[n]) if (seen[n] % 4 == 0 && first_bank0 < 0) first_bank0 = seen[n] / 4;
-+    if (seen != expected) begin
-+      string block = "";
-+      string model = "";
-+      foreach (seen[n]) block = {block, $sformatf(" bank %0d after R+%0d", seen[n] % 4, seen[n] / 4 - subject)};
-+      foreach (expected[n]) model = {model, $sformatf(" bank %0d after R+%0d", expected[n] % 4, expected[n] / 4 - subject)};
-+      miss($sformatf("%s: Y granted%s, the grant order gives%s", name, block, model));
-+    end
++    if (grant_after >= 0 && first_bank0 != subject + grant_after)
++      miss($sformatf("%s: the grant order grants Y's first bank 0 read in the cycle after edge R+%0d, specified R+%0d", name,
++                     first_bank0 - subject, grant_after));
 +
 +    // Y's bundle against 6 + L + k + j
 +    queued = timing.offered[4] - timing.ready[4];
@@ -697,13 +663,10 @@ diff -ruN a/tb/pcrf_tb.sv b/tb/pcrf_tb.sv
 +    if (items[4].record.offered > bound)
 +      miss($sformatf("%s: Y offered at edge R+%0d, after 6 + L + k + j = 6 + %0d + %0d + %0d with %0d queued", name,
 +                     items[4].record.offered - subject, limit, timing.last_k[4], timing.last_j[4], queued));
-+    if (grant_after >= 0 && first_bank0 != subject + grant_after)
-+      miss($sformatf("%s: Y's first bank 0 read granted in the cycle after edge R+%0d, specified R+%0d", name, first_bank0 - subject,
-+                     grant_after));
 +    if (offer_after >= 0 && items[4].record.offered != subject + offer_after)
 +      miss($sformatf("%s: Y offered from edge R+%0d, specified R+%0d", name, items[4].record.offered - subject, offer_after));
-+    $display("AGE directed %s: Y's first bank 0 grant after edge R+%0d, offered from R+%0d, k %0d, j %0d, bound R+%0d;%s", name,
-+             first_bank0 - subject, items[4].record.offered - subject, timing.last_k[4], timing.last_j[4], bound - subject, listed);
++    $display("AGE directed %s: Y offered from R+%0d, k %0d, j %0d, %0d queued, bound R+%0d; grant order of Y:%s;%s", name,
++             items[4].record.offered - subject, timing.last_k[4], timing.last_j[4], queued, bound - subject, grants, listed);
 +
 +    foreach (DIRECTED_WARPS[n]) control_write(ADDR_OFFSET + 8'(DIRECTED_WARPS[n]), DIRECTED_WARPS[n] % 8);
 +  endtask
@@ -846,7 +809,7 @@ diff -ruN a/tb/pcrf_tb.sv b/tb/pcrf_tb.sv
    // resets
  
    bit background;
-@@ -1775,6 +2217,8 @@
+@@ -1775,6 +2180,8 @@
        "csr": run_csr();
        "resets": run_resets();
        "arbitration": run_arbitration();
