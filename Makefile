@@ -209,7 +209,7 @@ ci-layout: ci-flow
 .PHONY: ci ci-function ci-flow ci-early ci-layout ci-equivalence ci-targets
 
 ci-targets: ci-early
-	$(MAKE) --no-print-directory check-targets sram-gate sram-gate-bad sram-gate-open
+	$(MAKE) --no-print-directory check-targets sram-gate sram-gate-bad sram-gate-open powerup powerup-eco
 
 # the last netlist of the flow proved equal to the RTL
 ci-equivalence: ci-flow
@@ -261,7 +261,7 @@ signoff:
 	signoff run -j $(THREADS) $(SIGNOFF_ARGS) signoff/pcrf_top_eco.toml
 	$(MAKE) --no-print-directory build/pcrf_slice/3_place.def build/pcrf_top/3_place.def
 	$(MAKE) --no-print-directory -k check-targets flat-timing flat-timing-eco scan-sim-slice scan-sim-top \
-	  scan-sim-eco xcheck xcheck-eco equiv-slice equiv-top equiv-eco equiv-eco-frozen prove-slice bench-age-frozen sram-gate sram-gate-bad sram-gate-open \
+	  scan-sim-eco xcheck xcheck-eco powerup powerup-eco equiv-slice equiv-top equiv-eco equiv-eco-frozen prove-slice bench-age-frozen sram-gate sram-gate-bad sram-gate-open \
 	  write-hold-slice
 
 # release
