@@ -82,7 +82,11 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/scan_stitch.tcl
 # the insertion delay that each slice's timing view gives.
 export PRE_CTS_TCL = $(TOP_DIR)/cts_setup.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_ARGS = -max_skew 30
+# A buffer every 100 um at most: unsplit, the net from the tree's second
+# level to the northern half of the west band routed 45% longer than the
+# builder's estimate, and its relation registers came 61 ps after the mean,
+# over the 43.5 ps that port registers may lie from it.
+export CTS_ARGS = -max_skew 30 -distance_between_buffers 100
 export POST_CTS_TCL = $(TOP_DIR)/cts_repair.tcl
 export TOP_SDC = $(SDC_FILE)
 
