@@ -750,13 +750,17 @@ foreach inst $added_cells {
 # route and extraction
 # At 870 ps the collector region is crowded with repair buffers, and an
 # incremental route of the change stopped with over 1,000 violations among
-# the top's own wires. Every signal and clock wire is therefore taken up
-# and the whole top routed afresh, as its flow routed it. The remaining
+# the top's own wires. Every signal wire is therefore taken up and the whole
+# top routed afresh, as its flow routed it. The clock tree keeps its wires
+# but for the leaves that took new flops: routed afresh, it moved the
+# registers' mean clock arrival, from which the port budgets count, and a
+# scan output that the top met by 13 ps missed by 19 ps. The remaining
 # misses are mended by threshold swaps on the extracted parasitics, which
 # need no new route: a second round of repair and route in the dense
 # collector region ended with shorts.
 foreach net [$block getNets] {
-  if {[$net getSigType] in {SIGNAL CLOCK}} {
+  set kind [$net getSigType]
+  if {$kind eq "SIGNAL" || ($kind eq "CLOCK" && [dict exists $touched [$net getName]])} {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
