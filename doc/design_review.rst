@@ -170,9 +170,8 @@ release 1.2 layouts (after), both in run record speed-grade-1.2.
        against 6 + 4.
      - high
      - A request granted in a cycle is not urgent in it. The specification
-       gives the general bound (the limit plus one cycle for each urgent
-       request ahead of it in the bank) and the 6 + L bound where none is
-       ahead (interface specification, section Age priority).
+       gives the bound for every read (interface specification, section Age
+       priority).
      - ``+test=age`` (every limit from 0 to 7 with one to four older
        requests, the general bound in every case, limit writes in traffic)
    * - R13

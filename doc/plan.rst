@@ -524,6 +524,15 @@ period, so the copies, the earlier lookups and the three-cycle bank select
 that were planned as further levers were not needed (run record
 speed-grade-1.2).
 
+Release 1.3 changes the frozen RTL for a fault found by a power-up test.
+At power-up the control port's request and held access are undefined until
+the control reset has acted, and the core reset can end first, so the core
+performed an access that nobody had issued. The core now performs no
+control access until 16 ``clk`` edges after its reset ends (interface
+specification, section Minimum lengths). The change adds a five-bit count
+and two gates to the top, and the top is laid out again with the same
+floorplan, pins and slice (run record release-1.3).
+
 Late change
 -----------
 
@@ -539,8 +548,9 @@ cut at register pins, whose synthesized cells the ECO inserts.
 
 The cut follows what the frozen netlist already has. Every added input is the
 output of an existing register (the core's synchronised request and
-acknowledge, the control port's held address, write flag and low three data
-bits, the read requests per bank and the synchronised reset) or the next
+acknowledge, the top bit of its access wake count, the control port's held
+address, write flag and low three data bits, the read requests per bank and
+the synchronised reset) or the next
 state at an existing flop's D pin (the grants of the cycle). The outputs
 drive the D pins of the 56 ordering flops that hold the ``OLDER`` relation
 and of the low three bits of the control read data register. Because the
@@ -559,9 +569,9 @@ the limit register's address decode, which stay beside the control
 registers at the north end of the west band. Every existing cell is
 locked while the new cells are legalised and repaired, so none moves. The
 paths that the change lengthens run through existing cells, which repair may
-not touch, so after the route the existing cells on paths short of 15 ps
-move to a faster threshold of the same footprint in place (160 cells), and
-a swap that leaves hold within 10 ps is taken back. The new flops take their
+not touch, so after the route the existing cells and the change's own cells
+on paths short of 15 ps move to a faster threshold of the same footprint in
+place, and a swap that leaves hold within 10 ps is taken back. The new flops take their
 clock from the nearest leaves of the existing tree, at most four to a leaf,
 and no clock buffer is added. They are scan flops with a scan enable buffer
 of their own, inserted into chain 17 ahead of its nearest flop, which makes
