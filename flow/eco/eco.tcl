@@ -808,6 +808,12 @@ threshold_swaps $setup_goal
 proc slew_swaps {} {
   global db block start_places swapped_cells
   set report [file join [file dirname $::env(ECO_DRC_REPORT)] slew_violators.rpt]
+
+  # The scan enable's buffer tree is constant in the functional mode, where
+  # the timer gives its nets no slew, so its case analysis is lifted while
+  # slews are read. Routed afresh, one of its nets reached 377 ps at
+  # sign-off, with its driver's slew read here as 0.
+  unset_case_analysis [get_ports scan_en]
   for {set round 0} {$round < 3} {incr round} {
     report_check_types -max_slew -violators > $report
     set drivers [dict create]
@@ -832,6 +838,7 @@ proc slew_swaps {} {
     puts [format "slew round %d: %d drivers of pins over their limit, %d swapped" $round [dict size $drivers] $swaps]
     if {!$swaps} break
   }
+  set_case_analysis 0 [get_ports scan_en]
 }
 slew_swaps
 report_slack "routed, after threshold swaps, [dict size $swapped_cells] cells"
