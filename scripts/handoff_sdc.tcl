@@ -28,7 +28,12 @@ if {$::env(ACTION) eq "write"} {
 set channel [open $::env(SDC)]
 set text [read $channel]
 close $channel
-foreach word {source ::env SIGNOFF_MODE clock_tree_built} {
+# A register such as source_q may name a pin, so source counts only as a command.
+if {[regexp -line {^\s*source\s} $text]} {
+  puts "FAIL $::env(SDC): still sources a file"
+  exit 1
+}
+foreach word {::env SIGNOFF_MODE clock_tree_built} {
   if {[string first $word $text] >= 0} {
     puts "FAIL $::env(SDC): still names $word"
     exit 1
