@@ -9,6 +9,16 @@ delivered as a hard block, twice as tall as it is wide, to sit beside the ALU
 lane stack. The behaviour at the ports is given in the interface
 specification, and the floorplan and its derivations in the design plan.
 
+Release 1.3 mends three faults of release 1.2 at the same speed grade. The
+core performs no control access until 16 ``clk`` edges after its reset ends,
+so that a power-up never performs an access that nobody issued, which limits
+the ``cfg_clk`` period to six ``clk`` periods at power-up (section Clocks).
+The late change's age count restarts only when none of a request's reads
+waits, and the shift mode is timed at every gated register and macro pin.
+The top is laid out again on the same floorplan and pins, and the late
+change is made again on it. The top's LEF is the same file as in releases
+1.0 to 1.2 (run record release-1.3, section Hand-off).
+
 Release 1.2 is a faster speed grade of release 1.1: ``clk`` runs at 870 ps
 (1.15 GHz) in place of 952 ps, for a drop-in in the same core one bin
 faster. Its abstract is unchanged: the top's LEF written from each
@@ -253,11 +263,8 @@ Hand-off views
 tools into ``build/handoff``. The block is delivered as changed by the late
 change (files named ``pcrf_top_eco``). The signed-off database from before the
 change is delivered beside it (files named ``pcrf_top``) and has the same
-outline and pins. In release 1.2 only ``pcrf_top`` is signed off: the late
-change's database closes its timing at 870 ps but keeps 10 router
-violations, 7 of them shorts between top nets beside slice 3's control
-pins, and 4 pins over their slew limit (run record speed-grade-1.2, section
-The late change), so it is not yet fit for tape-out.
+outline and pins. In release 1.3 both are signed off (run record
+release-1.3).
 
 .. list-table::
    :header-rows: 1
