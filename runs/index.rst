@@ -216,3 +216,14 @@ table.
      - closed in detailed route at both levels; 10 violations after the ECO
      - 0 slice and top, 10 after the ECO
      - 3,135 slice, 42,673 top (die)
+   * - ``release-1.3``
+     - b7c0792
+     - slice, top and ECO, from a clean checkout
+     - ``make signoff``, SIGNOFF PASS at the slice, the top and the ECO with
+       the power goals
+     - +2.9 slice, +14.4 top, +15.0 ECO
+     - 0
+     - +5.5 slice, +10.2 top, +8.6 ECO
+     - closed in detailed route at both levels and after the ECO
+     - 0 slice, top and ECO
+     - 3,135 slice, 42,673 top (die)
